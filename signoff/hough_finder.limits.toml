@@ -86,3 +86,9 @@ max = 8.0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 300
+
+# outline of the frozen floorplan: the 45% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 3980000
+max = 4060000
