@@ -27,7 +27,7 @@ clock-report:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(or $(CLOCK_SPEF_$(corner)),$(CLOCK_SPEF)) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" \
 	CLOCK_SDC=constraints/hough_finder_$(mode).sdc CLOCK_CORNER=$(corner) CLOCK_MODE=$(mode) \
 	$(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$(mode)_$(corner).log 2>&1 || status=1; \
 	grep '^clock_report' $(CHECK_DIR)/clock_$(mode)_$(corner).log;)) \

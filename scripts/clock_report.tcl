@@ -1,5 +1,6 @@
 set insertion_limit 3.5
 set skew_limit 0.6
+set trunk_limit 0.6
 
 proc finish {passed} {
   puts "clock_report: [expr {$passed ? {PASS} : {FAIL}}]"
@@ -122,6 +123,7 @@ if {[catch {
 
   # insertion delay and skew per clock
   set passed 1
+  set trunks 0
   set clock_names [lsort -unique [concat {*}[lmap entry $sinks {lindex $entry 1}]]]
   foreach name $clock_names {
     set count 0
@@ -159,6 +161,88 @@ if {[catch {
     if {$latest > $insertion_limit || $skew > $skew_limit} {
       set passed 0
     }
+
+    # clock trunk
+    # the trunk is traced from the clock's port through the cells that the
+    # clock-tree stage names clock_trunk_* and clock_spine_*, whatever their
+    # master, and ends at the pins they drive outside it. Its delay per mm of
+    # Manhattan path is limited at the slow corner only, where it is budgeted.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends {}
+    set trunk_cells 0
+    foreach source [get_property [get_clocks $name] sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set start [get_property $source arrival_max_rise]
+      lassign [$bterm getFirstPinLocation] found x y
+      set stack [list [list [$bterm getNet] $x $y 0 0 0]]
+      while {[llength $stack] > 0} {
+        lassign [lindex $stack end] net x y inversions length stages
+        set stack [lreplace $stack end end]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [$inst getFirstOutput] eq "NULL"} {
+            continue
+          }
+          lassign [$iterm getAvgXY] found load_x load_y
+          set reach [expr {$length + abs($load_x - $x) + abs($load_y - $y)}]
+          if {![regexp {^clock_(trunk|spine)_} [$inst getName]]} {
+            lappend ends [list [$inst getName]/[[$iterm getMTerm] getName] $inversions $reach $start $stages]
+            continue
+          }
+          incr trunk_cells
+          set output [$inst getFirstOutput]
+          lassign [$output getAvgXY] found output_x output_y
+          set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+          set invert [expr {[get_property $cell is_inverter] ? 1 : 0}]
+          lappend stack [list [$output getNet] $output_x $output_y [expr {$inversions + $invert}] $reach \
+            [expr {$stages + 1}]]
+        }
+      }
+    }
+    if {$trunk_cells == 0} {
+      puts [format "clock_report: %s %s %s: no trunk cells from the port" $corner $mode $name]
+      continue
+    }
+    incr trunks
+    set worst_rate -1.0
+    set lowest_rate 1e9
+    set longest 0.0
+    foreach end $ends {
+      lassign $end pin_name inversions length start stages
+      set pin [get_pins $pin_name]
+      set arrival [get_property $pin [expr {$inversions % 2 ? "arrival_max_fall" : "arrival_max_rise"}]]
+      if {![string is double -strict $arrival] || $length <= 0} {
+        puts "clock_report: no arrival or no length at trunk end $pin_name"
+        finish 0
+      }
+      set delay [expr {$arrival - $start}]
+      set millimetres [expr {$length / double($dbu) / 1000.0}]
+      set rate [expr {$delay / $millimetres}]
+      set longest [expr {max($longest, $millimetres)}]
+      set lowest_rate [expr {min($lowest_rate, $rate)}]
+      if {$rate > $worst_rate} {
+        set worst_rate $rate
+        set worst [format "%.3f ns over %.3f mm and %d stages to %s" $delay $millimetres $stages $pin_name]
+      }
+    }
+    set limited [expr {$corner eq "slow"}]
+    puts [format "clock_report: %s %s %s: trunk %d cells, %d ends, longest %.3f mm" $corner $mode $name \
+      $trunk_cells [llength $ends] $longest]
+    puts [format "clock_report: %s %s %s: trunk %.3f ns/mm (%s), %s" $corner $mode $name $worst_rate $worst \
+      [expr {$limited ? [format "limit %.1f" $trunk_limit] : "limited at slow only"}]]
+    puts [format "clock_report: %s %s %s: trunk ends from %.3f to %.3f ns/mm" $corner $mode $name \
+      $lowest_rate $worst_rate]
+    if {$limited && $worst_rate > $trunk_limit} {
+      set passed 0
+    }
+  }
+  if {$trunks == 0} {
+    puts "clock_report: $corner $mode: no clock has a trunk, trunk delay not measured"
+    finish 0
   }
 
   # slew on every clock tree pin against the SDC's clock-path limit
