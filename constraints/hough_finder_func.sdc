@@ -15,9 +15,13 @@ set neighbor_load 0.010
 source [file join [file dirname [info script]] hough_finder_interfaces.sdc]
 
 # scan ports
-# the tester drives and samples the scan ports only at the 20 MHz shift
-# rate, so their 22.5 ns budgets are given four core cycles (51.2 ns, one
-# shift period). Hold stays at the launch edge.
+# scan_in only reaches the scan data pins of the first chain flops, which
+# capture their functional inputs while scan_en is 0. scan_out is a buffered
+# copy of the last chain flop, a functional register without meaning here,
+# which the tester samples only in shift. Both hold for the netlists by
+# structural proof, and the bench toggles scan_in every cycle in this mode.
+# The 22.5 ns tester budgets are therefore given four core cycles (51.2 ns,
+# one shift period), with hold at the launch edge.
 set_multicycle_path -setup 4 -from $core_chains
 set_multicycle_path -hold 3 -from $core_chains
 set_multicycle_path -setup 4 -to $core_outputs

@@ -115,13 +115,14 @@ Ports
    * - ``scan_in``
      - in
      - 8
-     -
-     - scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``reg_clk``
+     - see Scan ports
+     - scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``reg_clk``,
+       ignored in ``func``
    * - ``scan_out``
      - out
      - 8
-     -
-     - scan chain outputs
+     - see Scan ports
+     - scan chain outputs, without a defined value in ``func``
 
 The parameter ``EVENT_TIMES`` (3 to 5) sets the number of event times ``k``.
 The block is built with 4, and the value is readable in ``STATUS``.
@@ -343,10 +344,17 @@ The held write flag, address and write data on ``reg_clk``, their copy on
 new transfer starts or an access is applied. Every access, a write included,
 loads ``reg_rdata`` with the addressed register as it was before the access,
 and ``reg_rdata`` holds that value from the rise of ``reg_ack`` until the next
-acknowledge. A transfer has no fixed
-latency, because the request and acknowledge each cross two-flop
-synchronizers. The core gives no acknowledge while it is in reset or in its
+acknowledge. The core gives no acknowledge while it is in reset or in its
 initial clear, and holds the request until then.
+
+Outside resets and the initial clear, the latency of a transfer is bounded.
+Counting the ``reg_clk`` edge at which the block copies the request as edge 0,
+``reg_ack`` rises at edge 3 or edge 4. The request and acknowledge each cross a
+two-flop synchronizer, and the core applies the access 2 ``clk`` cycles after
+it sees the request, whatever the state of the windows. Which of the two edges
+it is depends on the phase between the clocks. The bound holds for a request
+copied after the initial clear has ended and at least 6 ``reg_clk`` cycles
+after the last release of ``reg_rst_n``.
 
 Register map
 ============
@@ -586,6 +594,26 @@ map.
 
 A counter read returns its value before any increment in the cycle the read
 is applied.
+
+Scan ports
+==========
+
+Full scan is stitched into the layout. The RTL leaves ``scan_in`` unconnected
+and ties ``scan_out`` low, so the ports carry chains only in the netlists after
+scan insertion. The chains and the ``shift`` mode are given in *Hough track
+finder specification*, Clock gating and scan.
+
+In ``func`` (``scan_mode`` and ``scan_en`` low) the block ignores ``scan_in``,
+which may change at any time. ``scan_in[i]`` reaches only the scan data input
+of the first flop of chain ``i``, and with ``scan_en`` low every scan flop
+captures its functional input.
+
+In ``func`` each ``scan_out[i]`` is a buffered copy of the last flop of chain
+``i``, which is a functional register chosen by the stitching of the layout
+(in the routed block, for example, a bit of a bank's forwarding register or of
+the read-data registers). It changes only after rising edges of ``clk`` (bits 0
+to 6) or ``reg_clk`` (bit 7), has no defined value, and must not be used
+outside ``shift``, where its budget in Port timing applies.
 
 Resets
 ======

@@ -15,7 +15,7 @@ CLOCK_LIBS_slow ?= $(SLOW_LIB_FILES)
 CLOCK_LIBS_fast ?= $(FAST_LIB_FILES)
 HOLD_ODB ?= $(CLOCK_ODB)
 
-.PHONY: reset-sim scan-shift clock-report hold-share
+.PHONY: reset-sim scan-shift clock-report hold-share scan-func-paths
 
 reset-sim:
 	scripts/reset_sim.sh $(RESET_NETLIST)
@@ -36,3 +36,8 @@ clock-report:
 
 hold-share:
 	HOLD_ODB=$(HOLD_ODB) $(CHECK_OPENROAD) scripts/hold_share.tcl
+
+# scan ports in func: scan_in captured by no register, scan_out a register's copy
+SCAN_FUNC_NETLISTS ?= $(CHECK_RESULTS)/results/1_synth.v $(CHECK_RESULTS)/6_final.v
+scan-func-paths:
+	TMPDIR=/tmp python3 scripts/scan_func_paths.py $(SCAN_FUNC_NETLISTS)

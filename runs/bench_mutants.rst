@@ -29,7 +29,8 @@ that each write replaced. The default draw then caught 29 of 30 and 20 of 20.
 The one survivor of the default draw, ``scan_valid`` inverted in
 ``scan_valid && scan_last`` in ``finder_control``, adds one scan command to
 address 0 after each scan, which reads and clears a word that the same scan
-has just cleared, with no column report. No port shows it.
+has just cleared, with no column report. No port shows it, and it was later
+caught in the command stream (below).
 
 Other draws
 -----------
@@ -61,16 +62,132 @@ The design was not changed. With both changes:
      - passed (figures not kept)
      - passed
 
-The survivors of ``--seed 2`` are listed, not yet answered by a test:
-``column_list`` of the sorter never reset (it is cleared by ``sort_start``
-before every use), ``phase != CLEAR`` with a phase bit stuck in
-``finder_control``'s ``clear_done``, and an empty vote slot issued as a
-vote with an empty mask (which writes no byte).
+The survivors of ``--seed 2`` were ``column_list`` of the sorter never
+reset, ``phase != CLEAR`` with a phase bit stuck in ``finder_control``'s
+``clear_done``, and an empty vote slot issued as a vote with an empty mask.
+They are answered below.
 
 The gate-level bench on the synthesized netlist passed all twelve runs from
 four random starts before these changes. Whether the dropped read can occur
 in a gate-level run of another netlist is not known; the model change is
 meant to prevent it.
+
+Survivors answered
+------------------
+
+Four survivors were left: ``11`` of the default draw and ``16``, ``18`` and
+``103`` of ``--seed 2``. Only ``18`` shows at a port. The runs below used
+``signoff run signoff/hough_finder.toml --only lock,design,bench,mutants -j 3``,
+once with ``--seed 2``.
+
+``18`` (``phase[1]`` stuck at 0 in ``phase != CLEAR``) drops ``clear_done``
+while the last votes of a window drain, so the core starts no register access
+for up to about 11 cycles. The interface now bounds the latency of a transfer
+(``reg_ack`` at edge 3 or 4 after the edge that takes the request), and every
+transfer of every run that starts well clear of the resets is held to it. The
+``latency`` run reads ``STATUS`` 4 to 11 cycles after each window's last
+segment, which lands the requests in the drain (18 reads over 18 windows).
+The mutant fails that run and ``reset_phase``, which reads tables under
+traffic, with lines such as:
+
+.. code-block:: text
+
+   ERROR t=35206.7 ns cycle 2751: register access to 01: reg_ack rose at edge 5 after the request was taken
+   ERROR t=74256.7 ns cycle 5801: register access to 01: reg_ack rose at edge 6 after the request was taken
+
+``11`` adds a clear of word 0 right after each scan, and ``103`` issues every
+empty vote slot as a read and a write with an empty mask. Neither changes a
+counter, so no port shows them. The SRAM model of the bench now checks the
+command stream of its bank from the end of the first whole clear: no write has
+an empty mask, and a clear (all bytes written with zero) starts at word 0 and
+climbs one word per cycle to word 255 at most. The rule sees ``11`` at the
+first scan and ``103`` at the first empty slot:
+
+.. code-block:: text
+
+   %Error: ... Assertion failed in hough_finder_tb.dut.bank[7].u_vote_bank.ram.sram.command_check: ... clear of word 0 right after the clear of word 255
+   %Error: ... Assertion failed in hough_finder_tb.dut.bank[6].u_vote_bank.ram.sram.command_check: ... write to word 136 with an empty mask
+
+``16`` (``column_list`` of the sorter without reset) cannot be seen at any
+port or in the command stream. After a reset the stale list reaches only
+``running``, which ``sort_start`` clears before the first column of the next
+scan, and ``cand_data`` is loaded from ``running`` only at ``column_last`` or
+at a transfer, neither of which can come before that scan. The initial clear
+reports no column. The mutant stays a survivor with this argument, within the
+bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - with the latency bound
+     - with the command checks as well
+   * - default, all modules
+     - 29 of 30 (``11``)
+     - 29 of 30 (``11``)
+     - 30 of 30
+   * - default, control logic
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - ``--seed 2``, all modules
+     - 28 of 30 (``16``, ``18``)
+     - 29 of 30 (``16``)
+     - 29 of 30 (``16``)
+   * - ``--seed 2``, control logic
+     - 19 of 20 (``103``)
+     - 19 of 20 (``103``), one proved equivalent
+     - 20 of 20, one proved equivalent
+
+Each mutants run took about 3 to 4 minutes at 3 threads, and the twelve bench
+runs about 50 s. ``--only design,bench,coverage,mutants -j 3`` with the
+command checks took 3 min 48 s in all, and coverage stayed at the figures
+below. The bench still gives ``segment_interval_cycles 7.81`` and
+``window_latency_cycles 288``, and every run reports ``reg_ack`` at edge 4 at
+most over 73 to 923 timed transfers.
+
+Scan inputs in func
+-------------------
+
+Every run now drives ``scan_in`` with a new random value in each ``clk``
+cycle, with ``scan_mode`` and ``scan_en`` at 0, and checks that ``scan_out``
+changes only at edges of its chain's clock. On the RTL the ports are
+unconnected, so the runs show something only on the final netlist, where the
+sign-off function group repeats them.
+
+``scripts/scan_func_paths.py`` was run on the synthesized netlist
+and on the routed netlist of the flow at ``cc712e8``:
+
+.. code-block:: text
+
+   netlist 1_synth.v
+     ok   scan_in[0]: no load
+     ok   scan_out[0]: constant 0
+   netlist 6_final.v
+     ok   scan_in[0]: SCD of 1 flop on clk behind 1 buffer, not captured in this mode
+     ok   scan_in[7]: SCD of 1 flop on reg_clk behind 1 buffer, not captured in this mode
+     ok   scan_out[1]: Q of u_register_file/read_data[24]$_SDFFCE_PN0P_ on clk behind 2 buffers
+     ok   scan_out[7]: Q of u_register_port/reg_rdata[27]$_DFFE_PP_ on reg_clk behind 2 buffers
+   PASS
+
+Every ``scan_in`` bit ends on one ``SCD`` pin behind one to three buffers, and
+every ``scan_out`` bit comes from one flop behind two to seven buffers. The
+script failed, as it must, on a copy of the final netlist with ``scan_in[3]``
+wired to the ``D`` input of ``bank[0].u_vote_bank/access_last``, and on the
+routed netlist with the case value of ``scan_en`` taken out of the SDC (all
+eight bits then reach a capturing ``SCD``).
+
+The gate-level bench was run on the same routed block with ``signoff run
+signoff/hough_finder.toml --only gatesim -D layout=build/ref_cc712e8 -j 3``.
+All 24 items passed, the twelve runs on the synthesized and on the final
+netlist from three random starts and from all ones, with ``scan_in`` toggling.
+The same check on a copy of that database with the ``D`` input of
+``bank[0].u_vote_bank/access_last`` moved to ``scan_in[3]`` failed every run
+on the final netlist, mostly on candidate words that differ from the model.
+
+Coverage
+--------
 
 Coverage over all runs: 99.6% of lines (499 of 501) and 98.3% of branches
 (177 of 180). The lines not reached are one state of ``finder_control``'s

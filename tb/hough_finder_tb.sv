@@ -7,6 +7,8 @@ module hough_finder_tb;
   localparam real INTERVAL_LIMIT = 8.0;
   localparam int RELEASE_QUIET_CYCLES = 3 + 256;
   localparam int REGISTER_TIMEOUT = 400;
+  localparam int REGISTER_ACK_EDGES_MIN = 3;
+  localparam int REGISTER_ACK_EDGES_MAX = 4;
   localparam realtime REGISTER_DRIVE_DELAY = 1.0;
   localparam realtime REGISTER_PERIOD = 50.0;
   localparam int ERROR_PRINT_LIMIT = 30;
@@ -106,6 +108,9 @@ module hough_finder_tb;
   logic [31:0] previous_reg_rdata;
   realtime core_edge_two_time;
 
+  // scan side
+  logic [31:0] scan_noise;
+
   // segment side
   offer_t offer_queue[$];
   offer_t offer_current;
@@ -144,6 +149,12 @@ module hough_finder_tb;
 
   // register side
   bit abort_register;
+  realtime reset_change_time;
+  int closing_segments;
+  bit status_polling;
+  int status_reads;
+  int register_ack_edges_max;
+  int timed_transfers;
   bit idle_expected;
   int linger_next;
   int linger_percent;
@@ -191,6 +202,9 @@ module hough_finder_tb;
   always @(posedge rst_n)
     core_up_time = $realtime;
 
+  always @(posedge rst_n or negedge rst_n or posedge reg_rst_n or negedge reg_rst_n)
+    reset_change_time = $realtime;
+
   // clk side: sample at the edge, drive right after it
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -202,6 +216,7 @@ module hough_finder_tb;
       flush_core();
     drive_segment();
     drive_ready();
+    drive_scan();
   end
 
   task automatic track_core_reset();
@@ -265,6 +280,8 @@ module hough_finder_tb;
       end
       WORD_VOTED: begin
         segments_voted++;
+        if (offer_queue.size() > 0 && offer_queue[0].word[31:30] == KIND_END && offer_queue[0].gap == 0)
+          closing_segments++;
         if (voting_older >= 0 && cycle - voting_older < 10)
           fail($sformatf("segment accepted %0d cycles after the segment two before it", cycle - voting_older));
         voting_older = voting_newer;
@@ -392,6 +409,14 @@ module hough_finder_tb;
     end
   endtask
 
+  // scan_in changes every cycle in func, where no flop may capture it
+  task automatic drive_scan();
+    scan_noise = scan_noise ^ (scan_noise << 13);
+    scan_noise = scan_noise ^ (scan_noise >> 17);
+    scan_noise = scan_noise ^ (scan_noise << 5);
+    scan_in <= scan_noise[7:0];
+  endtask
+
   task automatic drive_ready();
     case (ready_mode)
       READY_ALWAYS:
@@ -481,9 +506,18 @@ module hough_finder_tb;
     if (register_checks && $realtime != last_register_edge)
       fail("reg_rdata changed between reg_clk edges");
 
+  always @(scan_out[6:0])
+    if (core_checks && $realtime != last_clock_edge)
+      fail("scan_out[6:0] changed between clk edges");
+
+  always @(scan_out[7])
+    if (register_checks && $realtime != last_register_edge)
+      fail("scan_out[7] changed between reg_clk edges");
+
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit completed);
     int waited;
     int linger;
+    realtime requested;
 
     completed = 0;
     read_data = '0;
@@ -493,6 +527,7 @@ module hough_finder_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    requested = $realtime;
 
     waited = 0;
     while (!reg_ack && !abort_register && waited < REGISTER_TIMEOUT) begin
@@ -520,6 +555,16 @@ module hough_finder_tb;
     end
 
     read_data = reg_rdata;
+
+    // the request is taken at the first edge, and reg_ack follows at a bounded edge once
+    // both resets and the initial clear lie well before it
+    if (rst_n && reg_rst_n && reset_change_time + real'(RELEASE_QUIET_CYCLES + 4) * clock_period + 6.0 * REGISTER_PERIOD < requested) begin
+      timed_transfers++;
+      if (waited - 1 > register_ack_edges_max)
+        register_ack_edges_max = waited - 1;
+      if (waited - 1 < REGISTER_ACK_EDGES_MIN || waited - 1 > REGISTER_ACK_EDGES_MAX)
+        fail($sformatf("register access to %02h: reg_ack rose at edge %0d after the request was taken", address, waited - 1));
+    end
 
     // a host may keep reg_req high for a while after reg_ack rises
     linger = linger_next;
@@ -1481,12 +1526,34 @@ module hough_finder_tb;
     require(windows_completed >= 9, "register windows checked");
   endtask
 
+  // STATUS reads that land while the last votes of a window drain
+  task automatic poll_status();
+    logic [31:0] status;
+    int served;
+    served = 0;
+    while (status_polling) begin
+      @(posedge clk);
+      if (closing_segments == served)
+        continue;
+      served = closing_segments;
+      repeat (4 + served % 8) @(posedge clk);
+      read_register(ADDRESS_STATUS, status);
+      status_reads++;
+      if (status[0] || status[2] || status[18:16] != 3'(EVENT_TIMES))
+        fail($sformatf("STATUS %08h while windows run", status));
+    end
+  endtask
+
   task automatic test_latency();
     int segments;
     start_traffic(TABLES_REALISTIC);
     check_latency = 1;
     vary_refused = 1;
     ready_mode = READY_ALWAYS;
+    status_polling = 1;
+    fork
+      poll_status();
+    join_none
 
     // bursts of 2 to 4 at the end of a sparse window
     for (int window = 0; window < 6; window++) begin
@@ -1511,8 +1578,11 @@ module hough_finder_tb;
     for (int window = 0; window < 2; window++)
       queue_track_window(8'(8'h40 + window), WINDOW_SEGMENTS, 4, 10, 0, 0);
     drain(40000);
-    $display("latency: longest %0d cycles over %0d windows", max_latency, latency_windows);
+    status_polling = 0;
+    repeat (40) @(posedge reg_clk);
+    $display("latency: longest %0d cycles over %0d windows, %0d STATUS reads at window ends", max_latency, latency_windows, status_reads);
     require(latency_windows >= 18, "latencies measured");
+    require(status_reads >= 12, "STATUS reads at window ends");
     check_counters("latency");
   endtask
 
@@ -1841,6 +1911,12 @@ module hough_finder_tb;
     linger_percent = 0;
     register_high_edges = 0;
     previous_reg_rdata = '0;
+    reset_change_time = 0.0;
+    closing_segments = 0;
+    status_polling = 0;
+    status_reads = 0;
+    register_ack_edges_max = 0;
+    timed_transfers = 0;
     core_edge_two_time = 1.0e12;
     for (int address = 0; address < 256; address++) begin
       table_known[address] = 0;
@@ -1865,6 +1941,7 @@ module hough_finder_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    scan_noise = 32'h2545f491 ^ 32'(seed);
     model = new(EVENT_TIMES);
     $display("test %s, seed %0d, clk period %0.2f ns, %0d event times", test_name, seed, clock_period, EVENT_TIMES);
 
@@ -1884,6 +1961,7 @@ module hough_finder_tb;
     endcase
 
     $display("%0d words accepted, %0d segments voted, %0d windows closed, %0d completed, %0d candidate words", words_accepted, segments_voted, windows_closed, windows_completed, words_received);
+    $display("%0d register transfers timed, reg_ack at most %0d edges after the request was taken", timed_transfers, register_ack_edges_max);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -35,12 +35,21 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 #(
   logic                  read_selected;
   logic [ADDR_WIDTH-1:0] read_address;
 
+  bit                    commands_checked;
+  bit                    clear_before;
+  logic [ADDR_WIDTH-1:0] clear_address;
+  int                    clear_run;
+
   // unknown contents at power-up
   initial begin
     for (int i = 0; i < RAM_DEPTH; i++)
       memory[i] = $urandom;
     write_selected = 1'b0;
     read_selected = 1'b0;
+    commands_checked = 0;
+    clear_before = 0;
+    clear_address = '0;
+    clear_run = 0;
     dout0 = $urandom;
     dout1 = $urandom;
   end
@@ -58,6 +67,35 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 #(
   always @(posedge clk1) begin
     read_selected <= !csb1;
     read_address <= addr1;
+  end
+
+  // the finder's banks never write with an empty mask, and a clear (every byte
+  // written with zero) runs from word 0 up to word 255 at most, one word per cycle.
+  // a random start can leave any command in the first cycles, so the rules apply
+  // from the end of the first whole clear.
+  always @(posedge clk0) begin : command_check
+    bit write;
+    bit clear;
+    write = csb0 === 1'b0;
+    clear = write && wmask0 === {NUM_WMASKS{1'b1}} && din0 === '0;
+
+    if (commands_checked && write && wmask0 === '0)
+      $error("%m: write to word %0d with an empty mask", addr0);
+    if (commands_checked && clear && clear_before && (clear_address == RAM_DEPTH - 1 || addr0 != clear_address + 1'b1))
+      $error("%m: clear of word %0d right after the clear of word %0d", addr0, clear_address);
+    if (commands_checked && clear && !clear_before && addr0 != '0)
+      $error("%m: clear starts at word %0d", addr0);
+
+    if (clear && !clear_before && addr0 == '0)
+      clear_run = 1;
+    else if (clear && clear_run > 0 && addr0 == clear_address + 1'b1)
+      clear_run++;
+    else
+      clear_run = 0;
+    if (clear_run == RAM_DEPTH)
+      commands_checked = 1;
+    clear_before = clear;
+    clear_address = addr0;
   end
 
   // scheduled rather than waited for, so that no process sleeps across a clock edge
