@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	PLATFORM=$(PLATFORM) LIB_FILES="$(SYNTH_LIB_FILES)"
 ORFS_NETLIST = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(1)/1_2_yosys.v
 
-.PHONY: all signoff sources kit synth trial floorplan global-place place report ci-flow early check-floorplan clean FORCE
+.PHONY: all signoff sources kit synth trial floorplan global-place place report ci-flow early check-floorplan clean area-readout signoff-eco FORCE
 all: place
 
 # kit copies
@@ -68,7 +68,7 @@ export FLOW_DIR = $(FLOW)
 floorplan: $(FLOW)/2_floorplan.odb
 
 $(FLOW)/floorplan.sum: $(FLOW)/results/1_synth.v FORCE
-	@$(STAMP) $@ "" $(FLOW)/results/1_synth.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+	@$(STAMP) $@ "" $(FLOW)/results/1_synth.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl handoff/hough_finder.pins flow/pdn.tcl flow/scan.tcl
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
 	mkdir -p $(FLOW)/logs
@@ -135,14 +135,44 @@ sources: $(FLOW)/3_place.odb
 	DATABASE=$(FLOW)/3_place.odb OUTPUT=signoff/hough_finder.sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 include flow/backend.mk
+include flow/eco.mk
+include flow/handoff.mk
 
-# everything from a clean checkout to GDS, then sign-off and the project's own checks
+# where the cell area grew, stage by stage
+area-readout: $(FLOW)/6_final.odb
+	AREA_ODB=$(FLOW)/6_final.odb AREA_NETLIST=$(FLOW)/results/1_synth.v \
+	  AREA_STAGES="$(FLOW)/2_floorplan.odb $(FLOW)/3_1_global_place.odb $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb" \
+	  $(OPENROAD) scripts/area_readout.tcl
+
+# both levels from a clean checkout to GDS, their sign-off, the hand-off
+# views and the project's own checks; the clock report and the scan shift
+# take sign-off's parasitics
+UPDATED_SLOW_LIBS = $(KIT_UPDATE)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+UPDATED_FAST_LIBS = $(KIT_UPDATE)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+level_checks = \
+	$(MAKE) reset-sim RESET_NETLIST=$(1)/6_final.v || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(1)/6_final.v SCAN_SHIFT_DIR=$(CURDIR)/build/checks/$(2)/scan_shift \
+	  SCAN_SPEF=$(SIGNOFF_OUT)/$(2)/parasitics/ff_n40C_1v95.spef $(3) || status=1; \
+	$(MAKE) clock-report CHECK_DIR=build/checks/$(2) CLOCK_ODB=$(1)/6_final.odb \
+	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/$(2)/parasitics/ss_100C_1v60.spef \
+	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/$(2)/parasitics/ff_n40C_1v95.spef $(4) || status=1; \
+	$(MAKE) hold-share HOLD_ODB=$(1)/6_final.odb || status=1; \
+	$(MAKE) scan-func-paths SCAN_FUNC_NETLISTS=$(1)/6_final.v || status=1;
+
 signoff: $(FLOW)/6_final.gds $(FLOW)/6_final.spef
 	status=0; \
 	signoff run signoff/hough_finder.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hough_finder || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) reset-sim RESET_NETLIST=$(FLOW)/6_final.v || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) hold-share || status=1; \
+	$(MAKE) scan-func-paths SCAN_FUNC_NETLISTS=$(FLOW)/results/1_synth.v || status=1; \
+	$(call level_checks,$(FLOW),hough_finder,,) \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO)/6_final.gds $(HANDOFF_VIEWS)
+	status=0; \
+	signoff run signoff/hough_finder_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hough_finder_eco || status=1; \
+	$(call level_checks,$(ECO),hough_finder_eco,SLOW_LIB_FILES="$(UPDATED_SLOW_LIBS)" FAST_LIB_FILES="$(UPDATED_FAST_LIBS)",CLOCK_LIBS_slow="$(UPDATED_SLOW_LIBS)" CLOCK_LIBS_fast="$(UPDATED_FAST_LIBS)") \
+	$(MAKE) banned-cells BANNED_ODB=$(ECO)/6_final.odb || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status

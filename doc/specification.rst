@@ -166,7 +166,7 @@ The latency limit is 300 cycles from acceptance of the window's last segment
 to the transfer of its fourth candidate word. It holds when the end marker is
 offered right after the last segment and ``cand_ready`` stays high. The
 testbench figure ``window_latency_cycles`` is the largest such interval. The
-plan budgeted the 300 cycles as 8 behind the segment ahead, 10 front-end
+300 cycles were first budgeted as 8 behind the segment ahead, 10 front-end
 stages, 8 vote slots, 256 scan cycles, 10 for the last column and the sorter,
 4 words and 4 of margin. The worst case of the built pipeline is a last
 segment accepted at edge A right behind a segment taken at A-1:
@@ -208,6 +208,46 @@ segment can be ahead of the last one, because a segment waits in the input
 register until the front end takes it and ``seg_ready`` stays low meanwhile.
 The end marker can be accepted from A+8, after the last segment has been taken,
 and is decoded well before the last vote slot, so it does not delay the scan.
+The workload and latency runs of the testbench measure 288 cycles.
+
+Input buffer depth
+------------------
+
+The input FIFO ahead of window control is the input register, a FIFO of depth
+one. Its depth follows from the latency limit. Every segment that is ahead of
+the last one when that one is accepted holds the front end for its 8 issue
+cycles, so each entry beyond the first adds 8 cycles to the worst case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Depth
+     - Segments ahead of the last
+     - Worst case (cycles)
+     - Margin to 300 (cycles)
+   * - 1
+     - 1
+     - 288
+     - 12
+   * - 2
+     - 2
+     - 296
+     - 4
+   * - 3
+     - 3
+     - 304
+     - over by 4
+
+The front end takes a segment every 8 cycles, and the register takes the next
+word one edge after the front end empties it, 7 cycles before the front end is
+ready for it. One entry therefore sustains one segment per 8 cycles as long as
+the sender offers continuously (``segment_interval_cycles`` is 7.81). A
+deeper FIFO raises no throughput, because the 8 issue cycles per segment are
+the limit. It only lets the sender hand over a burst earlier, while each entry
+costs 8 cycles of latency. Depth two would leave 4 cycles of margin, and depth
+three would exceed the limit. Depth one keeps 12 cycles of margin, and the
+segment port's backpressure holds a burst at the sender instead.
 
 Bank loop
 =========
@@ -402,8 +442,10 @@ would keep an unknown value.
 
 Full scan is inserted by the flow after synthesis, and all flops are scan
 flops. Chains 0 to 6 are on ``clk`` and chain 7 is on ``reg_clk``. No chain
-crosses a clock or ends on a synchronizer's first stage. The RTL ties
-``scan_out`` low until the flow stitches the chains.
+crosses a clock or ends on a synchronizer's first stage. The RTL leaves
+``scan_in`` unconnected and ties ``scan_out`` low, and the synthesized netlist
+keeps them so. The ports reach the chains only in the netlists after scan
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +468,32 @@ While ``scan_en`` is high, ``vote_ram`` holds both chip selects inactive, and
 shifting cannot write a macro.
 
 The scan ports carry the 22.5 ns budgets of the 20 MHz tester in every mode.
-In ``func`` their paths on ``clk`` are given four cycles (one shift period),
-and this exception is safe for a reason that needs no timing. With
-``scan_en`` at 0 every scan flop captures its functional input, so no value
-on ``scan_in`` is ever captured, and ``scan_out`` carries the last chain
-flop's functional state, which is defined only in ``shift``. The chip's
-tester drives and samples the scan ports only in ``shift``.
+In ``func`` the paths from ``scan_in[6:0]`` and to ``scan_out[6:0]`` on
+``clk`` are given four cycles (51.2 ns, one shift period) for setup, with hold
+at the launch edge. Chain 7 needs no exception, because its budgets fit the
+50 ns period of ``reg_clk``. The exception changes no function:
+
+* ``scan_in[i]`` reaches, through buffers only, the scan data input (``SCD``)
+  of the first flop of chain ``i``. With ``scan_en`` at 0 every scan flop's
+  next state is its ``D`` input, so no value on ``scan_in`` is captured.
+* ``scan_out[i]`` is a buffered copy of the last flop of chain ``i``, a
+  functional register whose timing to its own loads is checked in full. The
+  tester samples ``scan_out`` only in ``shift``, where the same path is timed
+  against the 50 ns period.
+
+``scripts/scan_func_paths.py`` proves both points on the synthesized
+and the final netlist. It takes the case values of ``func`` from the mode's
+SDC, propagates them through the Liberty functions of the cells, follows every
+load of ``scan_in`` to a flop and every driver of ``scan_out`` back to one,
+and fails on any flop input that can capture ``scan_in``, on any cell without
+a function, and on a flop of the wrong clock.
+
+The testbench also drives ``scan_in`` with a new random value in every
+``clk`` cycle of every run, with ``scan_mode`` and ``scan_en`` at 0, and checks
+that ``scan_out`` changes only at edges of its chain's clock. In the sign-off
+function group the runs go on the final netlist as well, where ``scan_in``
+reaches the chains, so every check of the workload and of the other runs
+holds with the scan inputs toggling.
 
 Memories
 ========
@@ -448,6 +510,13 @@ drives. These pins are listed by name in the constraints, where the block's
 own slew limit is applied to them with that reason. The macro's LEF has no
 antenna values, and the flow makes a run-time copy that adds an
 ``ANTENNAGATEAREA`` to each input pin.
+
+That gate area (0.06 um2) is far below a cell's, so a long route into a macro
+input breaks the antenna ratio unless dozens of diodes are added, and those
+diodes load the net beyond the slew limit. Every data, mask, address and
+select input of a macro is therefore driven by its own ``buf_2``, placed just
+outside the halo on the side of the pin. The long route then ends on the
+buffer's gate, and the stub into the macro is about 15 um long.
 
 Pins are placed as follows: ``din0``, ``wmask0``, ``addr0[0]``, ``clk0`` and
 ``addr1[7:4]`` on the bottom edge, ``addr0[7:1]``, ``csb0`` and ``web0`` on the
@@ -500,16 +569,27 @@ met4, and met5 carries only the chip's power mesh.
 Clocking
 ========
 
-``clk`` enters at the southwest corner. A placed trunk runs north in the west
-strip to the central channel and turns east along a spine. The spine has a tap
-for the front end, one per column feeding that plane's read side and peak
-finder, and one for the sorter. From each column tap, branches run through the
-column's gaps to the write side and to both macro clock pins. Each tap is
-padded with clock buffer stages to the latency of the latest tap. Delay cells
-are not used for padding, because their delay differs between corners and the
-kit update bans them. The segment and candidate port registers hang on taps of
-equal latency, and all leaf trees are built to one target. ``reg_clk`` drives
-only the register port in the south channel.
+``clk`` enters at the southwest corner. A placed trunk of ``clkinv_16``
+repeaters runs north in the west strip to the central channel and east along
+it to the middle of the macro columns. There it forks into a west and an east
+half, and each half again until every branch holds one column, so every column
+is reached through the same stages from the pin. The columns are found by
+query, so the tree follows ``EVENT_TIMES``. The trunk has three repeaters when
+the number of fork levels is even and four when it is odd, which keeps the
+count of inverting stages from the pin to every leaf even.
+
+Each column has a feed (``clkinv_8``) at the spine, taps (``clkinv_16``) in the
+channel and at the mouths of the gaps and strips, and subtaps (``clkinv_8``) of
+at most eight leaves within 120 um. The leaves are ``clkbuf_8`` drivers of at
+most eight registers within 60 um, a ``clkbuf_8`` beside each macro clock pin
+just outside the halo, and the clock gates. Each gate is cloned, with the same
+enable and test enable, for every group of at most five registers within
+60 um, so that the gate drives its registers directly. Branches that see the
+clock early are padded with ``clkbuf_8`` stages ahead of feeds, taps and
+subtaps and with ``clkbuf_2`` stages ahead of single leaves. Delay cells are
+not used for padding, because their delay varies more between corners than
+that of clock buffers. ``reg_clk`` drives only the register port in the south
+channel, through a tree of ``clkbuf_8`` built by the tool.
 
 .. list-table::
    :header-rows: 1
@@ -529,10 +609,10 @@ only the register port in the south channel.
      -
 
 The trunk, spine and branches are budgeted at no more than 0.6 ns/mm at the
-slow corner. They use wide, spaced wires on met3 and met4 and repeaters below
-drive 16, because the kit update bans every drive-16 buffer and adds 10% wire
-capacitance. The budget must be confirmed with extracted parasitics, including
-the added 10%, before the floorplan is fixed. The latest leaves are the write
+slow corner. They use wires of twice the width and spacing on met3 and met4,
+and ``clkinv_16`` repeaters, whose rising and falling edges are balanced. The
+clock report measures the trunk's delay per millimetre on the routed block
+beside insertion delay and skew. The latest leaves are the write
 side of the east column and the candidate port registers at the east edge,
 both about 3.4 mm of route from the pin at ``EVENT_TIMES`` = 4:
 
@@ -565,9 +645,7 @@ both about 3.4 mm of route from the pin at ``EVENT_TIMES`` = 4:
 The east column's tap lies about 2,100 um east of the west edge (a 220 um west
 strip with column 0's gap, three columns with their gaps at 550 um each, and
 half a macro). At ``EVENT_TIMES`` = 5 the route grows to about 3.9 mm
-(2.3 ns), which leaves 0.7 ns for the leaf tree within the plan. The clock
-tree has not been built. This budget is the rule that the clock-tree stage
-must meet on the routed block, measured at each corner and mode.
+(2.3 ns), which leaves 0.7 ns for the leaf tree within the plan.
 
 Power
 =====
@@ -623,10 +701,13 @@ Kit update
 
 After sign-off the kit update is applied by ECO. It bans every ``dlygate*``,
 ``dlymetal*`` and ``clkdlybuf*`` cell and every drive-16 buffer and inverter,
-and adds 10% wire capacitance per unit length on met1 to met4. The ECO copies
-the kit's views at run time, scales the placement RC and the extraction rules,
-swaps and repairs on the routed database, and is signed off as level
-``hough_finder_eco`` with the same limits.
+and adds 10% wire capacitance per unit length on met1 to met4. The frozen
+block is built on the kit as installed, so its clock trunk and taps use
+``clkinv_16``, and its repair may use drive-16 buffers and delay cells. The
+ECO copies the kit's views at run time, scales the placement RC and the
+extraction rules, finds and replaces every banned instance, repairs on the
+routed database, and is signed off as level ``hough_finder_eco`` with the
+same limits.
 
 Status
 ======
@@ -648,7 +729,6 @@ workload run measured:
      - 8
      - 7.81
 
-No clock tree, routing, scan shift
-simulation or layout sign-off has been run, and each figure of the floorplan,
-clocking, power and bank-loop derivations rests on estimates and the typical
-SRAM model.
+The figures of the floorplan, clocking, power and bank-loop derivations above
+are plans and estimates on the typical SRAM model. The figures of the routed
+block and of its sign-off are kept with the run records.

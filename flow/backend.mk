@@ -7,7 +7,7 @@ SRAM_GDS := $(SRAM_VIEWS)/gds/$(SRAM).gds
 cts: $(BACKEND)/4_cts.odb
 
 $(BACKEND)/cts.sum: $(BACKEND)/3_place.odb FORCE
-	@$(STAMP) $@ "$(KIT_UPDATE_BANNED)" $(BACKEND)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl
+	@$(STAMP) $@ "" $(BACKEND)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl
 
 $(BACKEND)/4_cts.odb: $(BACKEND)/cts.sum
 	mkdir -p $(BACKEND)/logs
@@ -17,7 +17,7 @@ $(BACKEND)/4_cts.odb: $(BACKEND)/cts.sum
 route: $(BACKEND)/5_route.odb
 
 $(BACKEND)/route.sum: $(BACKEND)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(KIT_UPDATE_BANNED)" $(BACKEND)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl
+	@$(STAMP) $@ "" $(BACKEND)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl
 
 $(BACKEND)/5_route.odb: $(BACKEND)/route.sum
 	mkdir -p $(BACKEND)/logs

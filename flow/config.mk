@@ -30,13 +30,6 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12800
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
-# the kit update bans the delay cells and every drive-16 buffer and inverter,
-# so no stage from the floorplan on adds one
-export KIT_UPDATE_BANNED := $(addprefix sky130_fd_sc_hd__,buf_16 bufbuf_16 bufinv_16 clkbuf_16 clkinv_16 inv_16 \
-	dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 dlymetal6s2s_1 dlymetal6s4s_1 dlymetal6s6s_1 \
-	clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 \
-	clkdlybuf4s50_1 clkdlybuf4s50_2)
-
 # floorplan
 export CORE_UTILIZATION = 45
 export CORE_ASPECT_RATIO = 0.667

@@ -149,12 +149,13 @@ puts [format "clock tree: %d flops, %d clock gates, %d macro clock pins" [llengt
 
 # leaf level
 # every clock gate is cloned, with the same enable and test enable, for each
-# row of six registers, so that the gate drives its registers directly and
+# row of five registers, so that the gate drives its registers directly and
 # gated registers see one stage fewer than with a leaf buffer behind the
-# gate. A larger row would give the sdlclkp_4 too slow an edge at typical.
+# gate. Rows of six gave the sdlclkp_4 an edge of 141 ps at typical, too
+# close to the 150 ps limit once wire capacitance rises.
 set holder [add_net clock_unplaced]
-set row_capacity 6
-set row_diameter 70
+set row_capacity 5
+set row_diameter 60
 set clone_count 0
 set leaves {}
 foreach gate $gates {
@@ -193,7 +194,7 @@ foreach gate $gates {
 puts "clock tree: $clone_count gate clones"
 
 set leaf_master [master clkbuf_8]
-foreach item [drive_groups clock_leaf $leaf_master $flops 10 70 $holder] {
+foreach item [drive_groups clock_leaf $leaf_master $flops 8 60 $holder] {
   lappend leaves $item
 }
 
@@ -214,13 +215,12 @@ foreach iterm $macro_pins {
 }
 
 # subtap, tap and feed levels, column by column
-# all three are inverters, so that with the three trunk repeaters and the
-# two forks every leaf input sees an even count. The taps, trunk and spine
-# use inv_12, which at the slow corner drives their long nets about a fifth
-# faster than clkinv_8, the largest clock inverter left by the kit update.
+# all three are inverters, and the trunk gets as many repeaters as makes the
+# count from the pin to every leaf input even. The taps, trunk and spine
+# drive the longest nets and use clkinv_16.
 set subtap_master [master clkinv_8]
-set tap_master [master inv_12]
-set feed_master [master clkinv_8]
+set tap_master [master clkinv_16]
+set feed_master [master clkinv_16]
 set channel_low [expr {$south_top + $halo + 5.0}]
 set channel_high [expr {$north_bottom - $halo - 5.0}]
 
@@ -294,26 +294,32 @@ for {set k 0} {$k < [llength $columns]} {incr k} {
     [llength $subtaps] [llength $taps] [llength $column_feeds]]
 }
 
-# trunk and spine
-# clk rises in the west strip to the central channel and runs east to its
-# middle, where it forks into a west and an east half and each half into
-# its two columns. Every column is then the same wire and the same stages
-# from the pin.
-set trunk_master [master inv_12]
+# trunk and forks
+# clk rises in the west strip to the central channel and runs east to the
+# middle of the macro columns. There it forks into a west and an east half,
+# and each half again until every branch holds one column, so that every
+# column is reached through the same stages from the pin.
+set trunk_master [master clkinv_16]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
+set fork_levels 0
+while {(1 << $fork_levels) < [llength $columns]} {
+  incr fork_levels
+}
+set trunk_stages [expr {$fork_levels % 2 == 0 ? 3 : 4}]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 set strip_x [expr {([microns [[$block getCoreArea] xMin]] + $macro_west - $halo) / 2}]
 set pin_y [expr {[microns [[$block getCoreArea] yMin]] + 10.0}]
-set west_fork [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
-set east_fork [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
-set middle_x [expr {($west_fork + $east_fork) / 2}]
+set middle_x [mean $columns]
 set north_run [expr {$spine_y - $pin_y}]
 set trunk_length [expr {$north_run + $middle_x - $strip_x}]
 set trunk_nets [list $clock_net]
 set net $clock_net
-for {set stage 0} {$stage < 3} {incr stage} {
-  set distance [expr {$stage * $trunk_length / 3.0}]
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  set distance [expr {$stage * $trunk_length / $trunk_stages}]
   if {$distance <= $north_run} {
     lassign [list $strip_x [expr {$pin_y + $distance}]] x y
   } else {
@@ -324,23 +330,33 @@ for {set stage 0} {$stage < 3} {incr stage} {
   lappend trunk_nets $output
   set net $output
 }
-set column_nets {}
-foreach fork [list $west_fork $east_fork] {
-  set half [add_net [format "clock_spine_net_%d" [llength $trunk_nets]]]
-  add_buffer clock_spine $trunk_master $middle_x $spine_y $net $half
-  lappend trunk_nets $half
-  foreach column_index {0 1} {
-    set column [add_net [format "clock_spine_net_%d" [llength $trunk_nets]]]
-    add_buffer clock_spine $trunk_master $fork $spine_y $half $column
-    lappend trunk_nets $column
-    lappend column_nets $column
+
+# each fork level drives its halves from the branch point, and a half with
+# a single column still takes a stage, so that every column has the same depth
+proc fork {net indices x levels} {
+  if {$levels == 0} {
+    dict set ::column_nets [lindex $indices 0] $net
+    return
+  }
+  set half [expr {([llength $indices] + 1) / 2}]
+  foreach part [list [lrange $indices 0 $half-1] [lrange $indices $half end]] {
+    if {[llength $part] == 0} {
+      continue
+    }
+    set branch [add_net [format "clock_spine_net_%d" [llength $::trunk_nets]]]
+    add_buffer clock_spine $::trunk_master $x $::spine_y $net $branch
+    lappend ::trunk_nets $branch
+    fork $branch $part [mean [lmap k $part {lindex $::columns $k}]] [expr {$levels - 1}]
   }
 }
+set column_nets [dict create]
+fork $net [lsearch -all $columns *] $middle_x $fork_levels
+puts [format "clock tree: %d columns, %d trunk stages, %d fork levels" [llength $columns] $trunk_stages $fork_levels]
 dict for {k column_feeds} $feeds {
   foreach item $column_feeds {
     set iterm [lindex $item 0]
     $iterm disconnect
-    $iterm connect [lindex $column_nets $k]
+    $iterm connect [dict get $column_nets $k]
   }
 }
 if {[llength [$holder getITerms]] > 0} {
@@ -519,7 +535,7 @@ repair_design
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -22,4 +22,3 @@ if {[string match *.odb $design_input]} {
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $::env(KIT_UPDATE_BANNED)

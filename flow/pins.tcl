@@ -1,44 +1,48 @@
-proc bus_bits {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-
+# every port from the pin order file, which the neighbours abut
+set pin_file [file join [file dirname [info script]] .. handoff hough_finder.pins]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
+set placed 0
+set stream [open $pin_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[lindex $line 0] eq "die"} {
+    set outline [lmap value [lrange $line 1 4] {expr {round($value * $dbu)}}]
+    if {$outline ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+      error "pins: the die is [$die xMax] x [$die yMax], the pin order file was written for [lrange $line 3 4] um"
+    }
+    continue
+  }
+  lassign $line name edge order layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: no port $name"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $stream
 
-# the central channel's span, between the two macro rows
-set south_top 0
-set north_bottom 1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
-    } else {
-      set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed != $ports} {
+  error "pins: $placed of $ports ports in the pin order file"
+}
+
+# the router rejects a pin off the manufacturing grid or outside the die
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {$edge % $grid != 0} {
+          error "pins: [$bterm getName] has an edge off the [expr {$grid / double($dbu)}] um grid"
+        }
+      }
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "pins: [$bterm getName] reaches outside the die"
+      }
     }
   }
 }
-set channel [format "%.0f-%.0f" [expr {$south_top + 20}] [expr {$north_bottom - 20}]]
-
-# clock at the southwest corner
-place_pin -pin_name clk -layer met2 -location {10 0} -pin_size {0.28 2.0}
-
-# segments west, candidates east, both facing the central channel
-set segment [concat seg_valid [bus_bits seg_data 32] seg_ready]
-set candidate [concat cand_ready [bus_bits cand_data 32] cand_valid]
-set_io_pin_constraint -group -order -pin_names $segment -region left:$channel
-set_io_pin_constraint -group -order -pin_names $candidate -region right:$channel
-
-# register port, resets and scan south, west of the first gap
-set register [concat reg_clk reg_rst_n reg_req reg_write [bus_bits reg_addr 8] [bus_bits reg_wdata 32] reg_ack [bus_bits reg_rdata 32]]
-set test [concat rst_n scan_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8]]
-set_io_pin_constraint -group -order -pin_names $test -region bottom:30-300
-set_io_pin_constraint -group -order -pin_names $register -region bottom:300-[expr {round(min(800, $die_width / 3))}]
-
-place_pins -hor_layers met3 -ver_layers met2

@@ -2,6 +2,64 @@ set flow_dir $::env(FLOW_DIR)
 set design_input $flow_dir/3_1_global_place.odb
 source [file join [file dirname [info script]] load.tcl]
 
+# memory input buffers
+# a memory input carries only the macro's small gate area, so a long route
+# into it took dozens of diodes and broke the slew limit. Each data, address
+# and select input gets a buffer just outside the halo, so that the long
+# route ends on a cell gate and the stub into the macro stays short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set pin_buffers 0
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} {
+    continue
+  }
+  set box [$memory getBBox]
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distances [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+      west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+    set width [$pin_buffer getWidth]
+    switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+      south {
+        set location [list [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - 2 * $row_height}]]
+      }
+      north {
+        set location [list [expr {$x - $width / 2}] [expr {[$box yMax] + $halo + $row_height}]]
+      }
+      west {
+        set location [list [expr {[$box xMin] - $halo - 2 * $width}] $y]
+      }
+      east {
+        set location [list [expr {[$box xMax] + $halo + $width}] $y]
+      }
+    }
+    incr pin_buffers
+    set buffer [odb::dbInst_create $block $pin_buffer memory_input_$pin_buffers]
+    set stub [odb::dbNet_create $block memory_input_net_$pin_buffers]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    $stub setDoNotTouch 1
+  }
+}
+global_connect
+puts "memory inputs: $pin_buffers buffers"
+
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4

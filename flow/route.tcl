@@ -42,23 +42,24 @@ route_globally placement -allow_congestion
 # repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 route_globally repair
 
 # the second route detours some nets around the crowded channel, so design
-# repair runs again on its parasitics, with a margin for extraction, and only
-# the nets it changes are routed again
+# repair runs again on its parasitics and only the nets it changes are routed
+# again. With a 30% slew margin, long channel nets that took diodes after
+# detailed routing still reached 0.71 ns at the slow corner.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20
 global_route -start_incremental
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_detours.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
@@ -89,10 +90,41 @@ write_db $flow_dir/5_1_global_route.odb
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-# rerouted nets can break the antenna rule again
-for {set round 0} {$round < 2 && [check_antennas -report_file $reports/antennas.txt] > 0} {incr round} {
+# rerouted nets can break the antenna rule again, so every repair round is
+# checked, and the stage fails unless the last check is clean
+set antenna_nets [check_antennas -report_file $reports/antennas_route_0.txt]
+puts "antennas after detailed route: $antenna_nets nets"
+for {set round 1} {$antenna_nets > 0 && $round <= 4} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/antennas_route_$round.txt]
+  puts "antennas after repair round $round: $antenna_nets nets"
+}
+if {$antenna_nets > 0} {
+  write_db $flow_dir/5_route_antennas.odb
+  error "routing: $antenna_nets nets over the antenna ratio after four repair rounds"
+}
+
+# the last repair round can end with a few shorts or spacing faults, which
+# a further pass over the routed nets clears
+proc route_violations {} {
+  set stream [open $::reports/route_drc.rpt]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
+}
+for {set round 1} {[route_violations] > 0 && $round <= 2} {incr round} {
+  puts "routing faults before cleanup round $round: [route_violations]"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+if {[route_violations] > 0} {
+  write_db $flow_dir/5_route_faults.odb
+  error "routing: [route_violations] faults left after detailed routing"
+}
+set antenna_nets [check_antennas -report_file $reports/antennas_final.txt]
+if {$antenna_nets > 0} {
+  write_db $flow_dir/5_route_antennas.odb
+  error "routing: $antenna_nets nets over the antenna ratio after the cleanup"
 }
 
 write_db $flow_dir/5_route.odb
