@@ -254,7 +254,9 @@ Scan
 
 Full scan has eight chains, shifted at 20 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` high. ``scan_in[k]`` feeds chain ``k`` and
-``scan_out[k]`` returns it. In the functional mode both must be held low.
+``scan_out[k]`` returns it. In the functional mode the block ignores
+``scan_in``, and ``scan_out`` has no defined value (see *hough_finder
+interface*, Scan ports).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,8 @@ ECO_START ?= $(FLOW)/6_final.odb
 BANNED_ODB ?= $(ECO)/6_final.odb
 
 # pinned, so that a rerun of the stage gives the same database
-ECO_THREADS := 3
+ECO_THREADS := 4
+ECO_REPAIR_ROUNDS := 2
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -32,11 +33,12 @@ $(KIT_UPDATE_FILES) &: $(KIT_UPDATE)/kit_update.sum
 eco: $(ECO)/6_final.gds
 
 $(ECO)/eco.sum: $(ECO_START) $(KIT_UPDATE)/banned.txt FORCE
-	@$(STAMP) $@ "$(ECO_THREADS) $(FILL_CELLS)" $(ECO_START) $(KIT_UPDATE_FILES) $(FLOW_SCRIPTS) flow/eco.tcl
+	@$(STAMP) $@ "$(ECO_THREADS) $(ECO_REPAIR_ROUNDS) $(FILL_CELLS)" $(ECO_START) $(KIT_UPDATE_FILES) $(FLOW_SCRIPTS) flow/eco.tcl
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/eco.sum
 	mkdir -p $(ECO)/logs
 	ECO_START=$(ECO_START) ECO_DIR=$(ECO) KIT_UPDATE=$(KIT_UPDATE) \
+	  ECO_THREADS=$(ECO_THREADS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  SLOW_LIB_FILES="$(KIT_UPDATE)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)" \
 	  FAST_LIB_FILES="$(KIT_UPDATE)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)" \
 	  KIT_UPDATE_BANNED="$$(cat $(KIT_UPDATE)/banned.txt)" \

@@ -100,3 +100,23 @@ are estimates.
      - 0, 1 antenna net
      - 463,223
      - *Clock tree rework and detour repair*
+   * - frozen block on the installed kit, memory input buffers
+     - ``7babbf0``
+     - GDS and whole sign-off
+     - +1.860 (sign-off)
+     - 0.000
+     - +0.091 (ff)
+     - 0
+     - 1 (``m4.2``), 0 antenna nets
+     - 471,323
+     - *Closure of the frozen block* (run 3)
+   * - larger slew margin at the detour repair (stopped)
+     - flow of ``7babbf0`` with 50% and 40%
+     - global route, stopped in repair
+     - +1.499 before the repair
+     - 0.000
+     - +0.106 (fast, flow)
+     - 0
+     - not run
+     - not read
+     - *Closure of the frozen block* (run 4)
