@@ -49,10 +49,10 @@ route_globally repair
 
 # the second route detours some nets around the crowded channel, so design
 # repair runs again on its parasitics and only the nets it changes are routed
-# again. With a 30% slew margin, long channel nets that took diodes after
-# detailed routing still reached 0.71 ns at the slow corner.
+# again. A margin above 30% makes this repair reroute thousands of nets one
+# buffer at a time, which did not finish in half an hour.
 estimate_parasitics -global_routing
-repair_design -slew_margin 50 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
@@ -105,26 +105,17 @@ if {$antenna_nets > 0} {
   error "routing: $antenna_nets nets over the antenna ratio after four repair rounds"
 }
 
-# the last repair round can end with a few shorts or spacing faults, which
-# a further pass over the routed nets clears
+# the router's own faults stop the stage: further detailed-routing passes
+# over a single stub fault into a macro pin raised it from 6 to 8 and 10
 proc route_violations {} {
   set stream [open $::reports/route_drc.rpt]
   set count [regexp -all {violation type} [read $stream]]
   close $stream
   return $count
 }
-for {set round 1} {[route_violations] > 0 && $round <= 2} {incr round} {
-  puts "routing faults before cleanup round $round: [route_violations]"
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-}
 if {[route_violations] > 0} {
   write_db $flow_dir/5_route_faults.odb
   error "routing: [route_violations] faults left after detailed routing"
-}
-set antenna_nets [check_antennas -report_file $reports/antennas_final.txt]
-if {$antenna_nets > 0} {
-  write_db $flow_dir/5_route_antennas.odb
-  error "routing: $antenna_nets nets over the antenna ratio after the cleanup"
 }
 
 write_db $flow_dir/5_route.odb

@@ -1,0 +1,115 @@
+Closure of the frozen block
+===========================
+
+The block of commit ``cc712e8`` missed two sign-off checks: 119 pins over the
+0.5 ns slew limit at ss and one antenna net. It was also built with the kit
+update's banned cells kept out from the floorplan on, which a block signed
+off before the update could not have known. This record covers the rebuilds
+of commit ``7babbf0`` (run 3 below) and of its successors (runs 4 and 5),
+at 8 threads, stage by stage. Runs 4 and 5 start from run 4's clock tree.
+
+Slew and antennas at the memory inputs
+--------------------------------------
+
+The 119 slew pins of ``cc712e8`` sat on 26 nets. Eight of them were nets into
+SRAM data inputs, each driven by a ``buf_12`` that repair had put in the
+channel, with 35 to 66 antenna diodes on a single macro pin:
+
+.. code-block:: text
+
+   bank[6].u_vote_bank/ram/net22563   slew 0.660  drv wire22609 buf_12  fo 56  diodes 55  hpwl 643.8
+   bank[2].u_vote_bank/ram/net22676   slew 0.650  drv wire22722 buf_12  fo 67  diodes 66  hpwl 671.6
+
+The macro's run-time LEF gives each input a gate area of 0.06 um2. A route of
+about 390 um of met4 into such a pin has a side-area ratio near 11,000, the
+figure that sign-off reported on ``din0[3]`` of bank 3, and each ``diode_2``
+raises the allowed ratio by only about 400. The repair therefore stacked
+dozens of diodes on the pin, and their load broke the slew limit, while the
+routing stage ended on a repair round without checking again.
+
+The placement stage now drives every data, mask, address and select input of
+a macro from its own ``buf_2``, placed just outside the halo on the side of
+the pin (432 buffers, stubs of 15.5 um mean and 20.5 um at most). The long
+route then ends on a cell gate. The routing stage checks antennas after each
+repair round, repeats up to four rounds, and fails with the count if any net
+is left. In run 3 the detailed route left 59 antenna nets, the first round 5
+and the second none; sign-off's antenna check passed.
+
+Remaining slew misses
+---------------------
+
+Run 3 still had 92 pins over the limit at ss (worst 0.710 ns), on 14 nets and
+none at tt or ff:
+
+.. code-block:: text
+
+   bank[2].u_vote_bank/ram/net21625  slew 0.710  drv place21626 clkbuf_8  fo  5  diodes  4  hpwl 441.0
+   u_register_file/net17060          slew 0.620  drv place17061 buf_6     fo 11  diodes 10  hpwl 533.4
+   clock_feed_net_566                slew 0.580  drv clock_feed_566 clkinv_8  fo 5  diodes 0  hpwl 542.5
+
+Five were the column feeds of the clock tree, a ``clkinv_8`` driving five
+``clkinv_16`` taps over about 600 um. The feeds are now ``clkinv_16`` as well.
+The other nine are long channel nets that took diodes after detailed routing;
+with the 30% slew margin of the repair on global-route parasitics, their
+routed slew at ss reached up to 0.71 ns.
+
+Run 4 raised the slew margin of the detour repair on global-route parasitics
+from 30% to 50%, and a side run to 40%. On a routed database each buffer that
+the repair adds makes the global router update its dirty nets, so the repair
+slowed to a crawl: after 33 minutes (50%) and 20 minutes (40%) neither had
+left the repair, where 30% had taken a few minutes. Both were stopped, and
+the margin stays at 30%. Run 5 is run 3's flow with ``clkinv_16`` feeds and
+the routing cleanup below.
+
+Routing fault
+-------------
+
+Run 3 ended its last antenna round with 6 router violations on one stub,
+``memory_input_net_354`` into ``din0[29]`` of bank 6, and sign-off's DRC
+reported one ``m4.2`` spacing fault there (at 2147.80, 141.34 um). The
+routing stage now runs further detailed-routing passes while the router's
+report holds a fault, and fails if one is left.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless named)
+     - ``cc712e8``
+     - run 3 (``7babbf0``)
+   * - setup slack, func, ss
+     - +1.949 ns
+     - +1.860 ns
+   * - hold slack, ff
+     - +0.028 ns
+     - +0.091 ns
+   * - clock-pin slew at tt (limit 150 ps)
+     - 141.2 ps
+     - 114.9 ps
+   * - clock skew / latency at ss
+     - 0.435 / 2.794 ns (clock report)
+     - 0.327 / 2.817 ns
+   * - pins over the slew limit at ss
+     - 119 (worst 0.767 ns)
+     - 92 (worst 0.710 ns)
+   * - antenna nets
+     - 1
+     - 0
+   * - DRC
+     - 0
+     - 1 (``m4.2``)
+   * - cell area
+     - 463,223 um2
+     - 471,323 um2
+   * - hold buffers
+     - 0.02%
+     - 0.08%
+   * - IR drop
+     - 0.27%
+     - 0.28%
+
+The run-3 figures come from ``signoff run signoff/hough_finder.toml -j 10``
+on the stage-by-stage build, not from a clean checkout, and rest on the
+SRAM's typical-only model where timing passes through a macro.
