@@ -14,10 +14,11 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from the post-ECO routed database into
-``build/handoff``. The LEF and the two Liberty files are also kept in the
+``build/handoff``. The LEF and the two Liberty files are to be kept in the
 repository under ``handoff/`` (``make handoff-update`` copies them there),
-and sign-off compares the kept copies with a fresh build. The views are used
-unchanged.
+where sign-off compares the kept copies with a fresh build. They are kept
+there only once the ECO database passes sign-off, and until then only the
+pin order file is in ``handoff/``. The views are used unchanged.
 
 .. list-table::
    :header-rows: 1

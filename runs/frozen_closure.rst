@@ -79,37 +79,59 @@ Results
    * - figure (sign-off unless named)
      - ``cc712e8``
      - run 3 (``7babbf0``)
+     - run 5 (``0415555``)
    * - setup slack, func, ss
      - +1.949 ns
      - +1.860 ns
+     - +1.972 ns
    * - hold slack, ff
      - +0.028 ns
      - +0.091 ns
+     - +0.092 ns
    * - clock-pin slew at tt (limit 150 ps)
      - 141.2 ps
      - 114.9 ps
+     - 115.3 ps
    * - clock skew / latency at ss
      - 0.435 / 2.794 ns (clock report)
      - 0.327 / 2.817 ns
+     - 0.342 / 2.700 ns (clock report 0.359 / 3.000 ns)
    * - pins over the slew limit at ss
      - 119 (worst 0.767 ns)
      - 92 (worst 0.710 ns)
+     - 92 on 12 nets (worst 0.788 ns)
    * - antenna nets
      - 1
+     - 0
      - 0
    * - DRC
      - 0
      - 1 (``m4.2``)
+     - 1 (``m4.2``, same stub)
    * - cell area
      - 463,223 um2
      - 471,323 um2
+     - 472,542 um2
    * - hold buffers
      - 0.02%
+     - 0.08%
      - 0.08%
    * - IR drop
      - 0.27%
      - 0.28%
+     - 0.28%
 
-The run-3 figures come from ``signoff run signoff/hough_finder.toml -j 10``
-on the stage-by-stage build, not from a clean checkout, and rest on the
-SRAM's typical-only model where timing passes through a macro.
+Run 5 removed the five clock feed nets from the slew misses, but the routes
+of other channel nets detoured further, so the count stayed at 92 pins on
+12 nets (worst ``u_vote_generator/_01485_``, an ``inv_2`` net of 163 um
+half-perimeter at 0.79 ns). The stub fault came back at the same place on
+every detailed-routing pass. Two cleanup passes raised the router's count
+from 6 to 8 and 10, so the routing stage now stops on a fault without them,
+and run 5 was finished and signed off from the stage's last database.
+Clock report on sign-off's SPEF in run 5: insertion 3.000 ns and skew
+0.359 ns at ss, trunk 0.518 ns/mm (limit 0.6). Scan shift passed on all
+eight chains with SDF delays at ff.
+
+The figures come from ``signoff run signoff/hough_finder.toml`` (``-j 10``
+and ``-j 12``) on the stage-by-stage builds, not from a clean checkout, and
+rest on the SRAM's typical-only model where timing passes through a macro.

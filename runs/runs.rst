@@ -120,3 +120,13 @@ are estimates.
      - not run
      - not read
      - *Closure of the frozen block* (run 4)
+   * - clock feeds on clkinv_16, routing stage stops on faults
+     - ``0415555``
+     - GDS from the routing stage's last database, whole sign-off
+     - +1.972 (sign-off)
+     - 0.000
+     - +0.092 (ff)
+     - 0
+     - 1 (``m4.2``), 0 antenna nets
+     - 472,542
+     - *Closure of the frozen block* (run 5)
