@@ -141,7 +141,7 @@ include flow/handoff.mk
 # where the cell area grew, stage by stage
 area-readout: $(FLOW)/6_final.odb
 	AREA_ODB=$(FLOW)/6_final.odb AREA_NETLIST=$(FLOW)/results/1_synth.v \
-	  AREA_STAGES="$(FLOW)/2_floorplan.odb $(FLOW)/3_1_global_place.odb $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb" \
+	  AREA_STAGES="$(FLOW)/2_floorplan.odb $(FLOW)/3_1_global_place.odb $(FLOW)/3_place.odb $(FLOW)/4_cts.odb $(FLOW)/5_route.odb $(FLOW)/5_2_repair.odb" \
 	  $(OPENROAD) scripts/area_readout.tcl
 
 # both levels from a clean checkout to GDS, their sign-off, the hand-off

@@ -1,7 +1,7 @@
 BACKEND ?= $(FLOW)
 SRAM_GDS := $(SRAM_VIEWS)/gds/$(SRAM).gds
 
-.PHONY: cts route finish backend-report
+.PHONY: cts route route-repair finish backend-report
 
 # clock tree
 cts: $(BACKEND)/4_cts.odb
@@ -23,11 +23,26 @@ $(BACKEND)/5_route.odb: $(BACKEND)/route.sum
 	mkdir -p $(BACKEND)/logs
 	FLOW_DIR=$(BACKEND) $(OPENROAD) -log $(BACKEND)/logs/5_route.log flow/route.tcl
 
+# repair on the routed block's extraction, rerouting only changed nets
+RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ROUTE_REPAIR_ROUNDS := 4
+ROUTE_REPAIR_RULES := $(foreach rc,min max,$(RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre)
+route-repair: $(BACKEND)/5_2_repair.odb
+
+$(BACKEND)/route_repair.sum: $(BACKEND)/5_route.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_REPAIR_ROUNDS) $(FILL_CELLS)" $(BACKEND)/5_route.odb $(ROUTE_REPAIR_RULES) \
+	  $(FLOW_SCRIPTS) flow/incremental.tcl flow/route_repair.tcl
+
+$(BACKEND)/5_2_repair.odb: $(BACKEND)/route_repair.sum
+	mkdir -p $(BACKEND)/logs
+	FLOW_DIR=$(BACKEND) RULES_DIR=$(RULES_DIR) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) \
+	  $(OPENROAD) -log $(BACKEND)/logs/5_2_repair.log flow/route_repair.tcl
+
 # fill, final views and stream
 finish: $(BACKEND)/6_final.gds
 
-$(BACKEND)/finish.sum: $(BACKEND)/5_route.odb FORCE
-	@$(STAMP) $@ "$(FILL_CELLS)" $(BACKEND)/5_route.odb $(FLOW_SCRIPTS) flow/finish.tcl
+$(BACKEND)/finish.sum: $(BACKEND)/5_2_repair.odb FORCE
+	@$(STAMP) $@ "$(FILL_CELLS)" $(BACKEND)/5_2_repair.odb $(FLOW_SCRIPTS) flow/finish.tcl
 
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.def $(BACKEND)/6_final.v $(BACKEND)/6_final.spef &: $(BACKEND)/finish.sum
 	mkdir -p $(BACKEND)/logs

@@ -1,5 +1,5 @@
 set flow_dir $::env(FLOW_DIR)
-set design_input $flow_dir/5_route.odb
+set design_input $flow_dir/5_2_repair.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]

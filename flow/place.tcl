@@ -13,6 +13,20 @@ set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set pin_buffers 0
+
+# a stub into a pin on the south or north edge runs straight up or down when
+# the buffer's output lies under the pin. With the output 0.42 um to one
+# side, the router jogged on met4 at the macro's edge and left a spacing
+# fault there, so the buffer is placed on the site that brings its output
+# nearest to the pin's centre.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_x [[[lindex [$block getRows] 0] getBBox] xMin]
+set output_box [[lindex [[$pin_buffer findMTerm X] getMPins] 0] getBBox]
+set output_x [expr {([$output_box xMin] + [$output_box xMax]) / 2}]
+proc aligned_x {pin_x} {
+  set origin [expr {$pin_x - $::output_x - $::row_x}]
+  return [expr {$::row_x + round(double($origin) / $::site_width) * $::site_width}]
+}
 foreach memory [$block getInsts] {
   if {![[$memory getMaster] isBlock]} {
     continue
@@ -33,10 +47,10 @@ foreach memory [$block getInsts] {
     set width [$pin_buffer getWidth]
     switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
       south {
-        set location [list [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - 2 * $row_height}]]
+        set location [list [aligned_x $x] [expr {[$box yMin] - $halo - 2 * $row_height}]]
       }
       north {
-        set location [list [expr {$x - $width / 2}] [expr {[$box yMax] + $halo + $row_height}]]
+        set location [list [aligned_x $x] [expr {[$box yMax] + $halo + $row_height}]]
       }
       west {
         set location [list [expr {[$box xMin] - $halo - 2 * $width}] $y]
@@ -61,9 +75,13 @@ global_connect
 puts "memory inputs: $pin_buffers buffers"
 
 # ports and electrical repair
+# without a wire length bound the repair drove channel nets of up to 1 mm
+# from one buf_12 or drive-16 cell, and once detailed routing had detoured
+# them and the antenna repair had loaded them with diodes, their slew at ss
+# broke the limit. Repeaters every 400 um keep each segment short.
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+repair_design -max_wire_length 400
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -94,8 +94,9 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbo
 # checked, and the stage fails unless the last check is clean
 set antenna_nets [check_antennas -report_file $reports/antennas_route_0.txt]
 puts "antennas after detailed route: $antenna_nets nets"
+# on detailed routes the repair runs one iteration a round (GRT-0121)
 for {set round 1} {$antenna_nets > 0 && $round <= 4} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $reports/antennas_route_$round.txt]
   puts "antennas after repair round $round: $antenna_nets nets"

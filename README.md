@@ -57,6 +57,6 @@ The test command, which CI runs from a clean checkout:
 
 It runs `signoff run signoff/hough_finder.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint, macro and supply checks, the structural check of the scan ports on the synthesized netlist, `signoff run --early` on the placed database and the floorplan check, and ends with a line of passed and failed steps. It took 29 minutes on 8 threads on commit `0bca9e1`.
 
-Main targets: `make synth`, `make trial`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make ci-flow`, `make early`, `make check-floorplan`, `make reset-sim`, `make scan-shift`, `make clock-report`, `make hold-share`, `make scan-func-paths`, `make area-readout`, `make sources`, `make kit-update`, `make eco`, `make banned-cells`, `make handoff`, `make check-views`, and `make signoff`, which rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each, the hand-off views and the project's own checks (several hours).
+Main targets: `make synth`, `make trial`, `make floorplan`, `make place`, `make cts`, `make route`, `make route-repair`, `make finish`, `make ci-flow`, `make early`, `make check-floorplan`, `make reset-sim`, `make scan-shift`, `make clock-report`, `make hold-share`, `make scan-func-paths`, `make area-readout`, `make sources`, `make kit-update`, `make eco`, `make banned-cells`, `make handoff`, `make check-views`, and `make signoff`, which rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each, the hand-off views and the project's own checks (several hours).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst`. Run records: `runs/`.
