@@ -5,7 +5,7 @@ BANNED_ODB ?= $(ECO)/6_final.odb
 
 # pinned, so that a rerun of the stage gives the same database
 ECO_THREADS := 4
-ECO_REPAIR_ROUNDS := 2
+ECO_REPAIR_ROUNDS := 4
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -33,7 +33,7 @@ $(KIT_UPDATE_FILES) &: $(KIT_UPDATE)/kit_update.sum
 eco: $(ECO)/6_final.gds
 
 $(ECO)/eco.sum: $(ECO_START) $(KIT_UPDATE)/banned.txt FORCE
-	@$(STAMP) $@ "$(ECO_THREADS) $(ECO_REPAIR_ROUNDS) $(FILL_CELLS)" $(ECO_START) $(KIT_UPDATE_FILES) $(FLOW_SCRIPTS) flow/eco.tcl
+	@$(STAMP) $@ "$(ECO_THREADS) $(ECO_REPAIR_ROUNDS) $(FILL_CELLS)" $(ECO_START) $(KIT_UPDATE_FILES) $(FLOW_SCRIPTS) flow/incremental.tcl flow/eco.tcl
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/eco.sum
 	mkdir -p $(ECO)/logs

@@ -12,166 +12,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set fill_masters $::env(FILL_CELLS)
 set threads $::env(ECO_THREADS)
-
-proc report_corners {label} {
-  foreach corner {slow fast} {
-    puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-
-# parasitics with the updated rules
-# extraction drops the router's patches from the database, so it runs in a
-# session of its own on a written copy
-proc extract {tag database} {
-  set script $::eco_dir/extract_$tag.tcl
-  set handle [open $script w]
-  puts $handle "read_db $database"
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  foreach {corner rules} {slow max fast min} {
-    puts $handle "extract_parasitics -ext_model_file $::kit_update/rules.openrcx.sky130A.$rules.calibre"
-    puts $handle "write_spef $::eco_dir/${tag}_$corner.spef"
-  }
-  close $handle
-  exec openroad -exit -no_init -threads $::threads -log $::eco_dir/logs/extract_$tag.log $script > /dev/null
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::eco_dir/${tag}_$corner.spef
-  }
-}
-
-# a net is open when its pins do not meet in one piece of its extracted
-# resistor network
-proc open_nets {spef} {
-  set opens {}
-  set handle [open $spef]
-  set section {}
-  set net {}
-  while {[gets $handle line] >= 0} {
-    switch -glob -- $line {
-      "\*D_NET *" {
-        set net [lindex $line 1]
-        set pins {}
-        set section {}
-        array unset parent
-      }
-      "\*CONN" - "\*CAP" - "\*RES" {
-        set section $line
-      }
-      "\*END" {
-        if {[llength $pins] > 1} {
-          set roots {}
-          foreach pin $pins {
-            set node $pin
-            while {[info exists parent($node)]} {
-              set node $parent($node)
-            }
-            dict set roots $node 1
-          }
-          if {[dict size $roots] > 1} {
-            lappend opens $net
-          }
-        }
-        set section {}
-      }
-      default {
-        if {$section eq "*CONN" && [string match {\*[IP] *} $line]} {
-          lappend pins [lindex $line 1]
-        } elseif {$section eq "*RES" && [llength $line] == 4} {
-          set ends {}
-          foreach node [lrange $line 1 2] {
-            while {[info exists parent($node)]} {
-              set node $parent($node)
-            }
-            lappend ends $node
-          }
-          if {[lindex $ends 0] ne [lindex $ends 1]} {
-            set parent([lindex $ends 0]) [lindex $ends 1]
-          }
-        }
-      }
-    }
-  }
-  close $handle
-
-  set names [dict create]
-  set handle [open $spef]
-  while {[gets $handle line] >= 0} {
-    if {[string match {\*NAME_MAP} $line]} {
-      continue
-    }
-    if {[string match {\*PORTS} $line] || [string match {\*D_NET *} $line]} {
-      break
-    }
-    if {[string match {\*[0-9]* *} $line]} {
-      dict set names [lindex $line 0] [lindex $line 1]
-    }
-  }
-  close $handle
-  set result {}
-  foreach net $opens {
-    lappend result [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
-  }
-  return $result
-}
-
-proc unrouted_nets {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ni $::fill_masters} {
-      dict set cells [$inst getName] [cell_state $inst]
-    }
-  }
-  set nets [dict create]
-  foreach net [$::block getNets] {
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  return [list $cells $nets]
-}
-
-proc violations {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  set setup [sta::endpoint_violation_count max]
-  set hold [sta::endpoint_violation_count min]
-  puts "$label: $slew slew, $cap capacitance, $setup setup and $hold hold violations"
-  return [expr {$slew + $cap + $setup + $hold}]
-}
-
-set start [snapshot]
-extract start $design_input
-report_corners "updated kit, frozen cells"
-violations "updated kit, frozen cells"
+set stage eco
+set work_dir $eco_dir
+set rules_dir $kit_update
+set db_prefix 5_eco
+set opens {}
+source [file join [file dirname [info script]] incremental.tcl]
 
 remove_fillers
 
@@ -187,36 +33,350 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
 
-# without -allow_congestion the incremental route rips up and reroutes about
-# 12,000 nets of the crowded channel, whose detailed wires then short
-global_route -start_incremental -allow_congestion
+# clock insertion delay and skew of clk at the register clock pins
+# the arrival property is the latest of both corners, which is the slow one
+proc clock_figures {label} {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock==1"] {
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  puts [format "%s: clk insertion %.3f ns, earliest %.3f ns, skew %.3f ns" $label $latest $earliest \
+    [expr {$latest - $earliest}]]
+}
 
 # banned cells
 set replacements [dict create]
 set handle [open $kit_update/replacements.txt]
 foreach line [split [string trim [read $handle]] \n] {
-  lassign $line banned target stages
-  dict set replacements $banned [list [$db findMaster $target] $stages]
+  lassign $line banned driver load
+  dict set replacements $banned [list [$db findMaster $driver] [$db findMaster $load]]
 }
 close $handle
 
+# kept wiring
+proc master_rects {master pin layer} {
+  set rects {}
+  foreach mterm [$master getMTerms] {
+    if {$pin ne "" && [$mterm getName] ne $pin} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+          lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+proc other_rects {master pin layer} {
+  set rects {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ne $pin} {
+      lappend rects {*}[master_rects $master [$mterm getName] $layer]
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $rects
+}
+
+# design point to the cell's own frame, for a cell of master placed at x0 y0
+proc cell_point {master x0 y0 orient x y} {
+  set lx [expr {$x - $x0}]
+  set ly [expr {$y - $y0}]
+  if {$orient in {MY R180}} {
+    set lx [expr {[$master getWidth] - $lx}]
+  }
+  if {$orient in {MX R180}} {
+    set ly [expr {[$master getHeight] - $ly}]
+  }
+  return [list $lx $ly]
+}
+
+proc design_point {master x0 y0 orient lx ly} {
+  if {$orient in {MY R180}} {
+    set lx [expr {[$master getWidth] - $lx}]
+  }
+  if {$orient in {MX R180}} {
+    set ly [expr {[$master getHeight] - $ly}]
+  }
+  return [list [expr {$x0 + $lx}] [expr {$y0 + $ly}]]
+}
+
+proc in_rects {x y rects} {
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_of {box rects spacing} {
+  lassign $box ax0 ay0 ax1 ay1
+  foreach rect $rects {
+    lassign $rect bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+    if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# every point of a horizontal strip lies on one of the rects
+proc covered {x0 x1 y rects} {
+  set step 10
+  for {set x [expr {min($x0, $x1)}]} {$x <= max($x0, $x1)} {incr x $step} {
+    if {![in_rects $x $y $rects]} {
+      return 0
+    }
+  }
+  return [in_rects [expr {max($x0, $x1)}] $y $rects]
+}
+
+set wire_decoder [odb::dbWireDecoder]
+
+# vias of a net inside a box as {bottom_layer x y}, and the net's met1
+# segments. The decoder's opcodes 0 to 2 open a path, 4 and 5 are points,
+# 6 and 7 vias and 12 the end.
+proc vias_in {net box} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  lassign $box bx0 by0 bx1 by1
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set point {}
+  set layer ""
+  set segments {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op in {0 1 2}} {
+      set layer [[$decoder getLayer] getName]
+      set point {}
+    } elseif {$op in {4 5}} {
+      set next [lrange [$decoder getPoint] 0 1]
+      if {$point ne "" && $layer eq "met1"} {
+        lappend segments [concat $point $next]
+      }
+      set point $next
+    } elseif {$op == 7} {
+      lassign $point x y
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        lappend found [list [[[$decoder getTechVia] getBottomLayer] getName] $x $y]
+      }
+    } elseif {$op == 6} {
+      lassign $point x y
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        lappend found [list [[[$decoder getVia] getBottomLayer] getName] $x $y]
+      }
+    }
+  }
+  return [list $found $segments]
+}
+
+proc signal_term {master direction} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq $direction} {
+      return [$mterm getName]
+    }
+  }
+  return ""
+}
+
+proc design_rects {master x0 y0 orient rects} {
+  set result {}
+  foreach rect $rects {
+    lassign $rect lx0 ly0 lx1 ly1
+    lassign [design_point $master $x0 $y0 $orient $lx0 $ly0] ax ay
+    lassign [design_point $master $x0 $y0 $orient $lx1 $ly1] bx by
+    lappend result [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+  }
+  return $result
+}
+
+proc mirrored {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+}
+
+# a plan to put master in place of inst with every routed access point kept:
+# {x orient patches}, or "" when none is found
+proc keep_plan {inst master} {
+  set old [$inst getMaster]
+  lassign [$inst getLocation] x0 y0
+  set orient [$inst getOrient]
+  set box [list $x0 $y0 [expr {$x0 + [$old getWidth]}] [expr {$y0 + [$old getHeight]}]]
+  set site [[$master getSite] getWidth]
+
+  # half the mcon and the li1 spacing of the kit's rules, in database units
+  set half 85
+  set spacing 170
+
+  set pins {}
+  foreach direction {INPUT OUTPUT} {
+    set old_pin [signal_term $old $direction]
+    set new_pin [signal_term $master $direction]
+    set net [[$inst findITerm $old_pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [vias_in $net $box] vias segments
+    set li1 {}
+    set met1 {}
+    foreach via $vias {
+      lassign $via layer x y
+      if {$layer eq "li1"} {
+        lappend li1 [list $x $y]
+      }
+    }
+    foreach via $vias {
+      lassign $via layer x y
+      if {$layer eq "met1" && [list $x $y] ni $li1} {
+        lappend met1 [list $x $y]
+      }
+    }
+    if {[llength $li1] + [llength $met1] == 0} {
+      return ""
+    }
+    set old_metal [design_rects $old $x0 $y0 $orient [master_rects $old $old_pin met1]]
+    foreach segment $segments {
+      lassign $segment sx0 sy0 sx1 sy1
+      set inside [expr {[in_rects $sx0 $sy0 $old_metal] || [in_rects $sx1 $sy1 $old_metal]}]
+      if {$inside && [list $sx0 $sy0] ni $met1 && [list $sx1 $sy1] ni $met1} {
+        return ""
+      }
+    }
+    lappend pins [list $net $old_pin $new_pin $li1 $met1 $old_metal \
+      [design_rects $old $x0 $y0 $orient [master_rects $old $old_pin li1]] \
+      [design_rects $old $x0 $y0 $orient [master_rects $old $old_pin mcon]]]
+  }
+
+  set best ""
+  set steps [expr {([$old getWidth] - [$master getWidth]) / $site}]
+  foreach new_orient [list $orient [mirrored $orient]] {
+    for {set step 0} {$step <= $steps} {incr step} {
+      set nx [expr {$x0 + $step * $site}]
+      set nx1 [expr {$nx + [$master getWidth]}]
+      set patches {}
+      set ok 1
+      foreach pin $pins {
+        lassign $pin net old_pin new_pin li1 met1 old_metal old_li1 old_mcons
+        set own [design_rects $master $nx $y0 $new_orient [master_rects $master $new_pin li1]]
+        set others [design_rects $master $nx $y0 $new_orient [other_rects $master $new_pin li1]]
+        foreach point $li1 {
+          lassign $point x y
+          set square [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+          if {[in_rects $x $y $own] && [clear_of $square $others $spacing]} {
+            continue
+          }
+          # an access point left outside the new cell is joined to it by a
+          # li1 strip over the old pin's own li1
+          set joined 0
+          if {$x < $nx || $x > $nx1} {
+            set edge [expr {$x < $nx ? $nx : $nx1}]
+            foreach rect $own {
+              lassign $rect rx0 ry0 rx1 ry1
+              if {$y - $half < $ry0 - 10 || $y + $half > $ry1 + 10} {
+                continue
+              }
+              set target [expr {$x < $nx ? $rx0 + $half : $rx1 - $half}]
+              if {abs($target - $edge) > 600} {
+                continue
+              }
+              set strip [list [expr {min($x, $target) - $half}] [expr {$y - $half}] [expr {max($x, $target) + $half}] [expr {$y + $half}]]
+              if {[covered $x $edge $y $old_li1] && [clear_of $strip $others $spacing]} {
+                lappend patches [list li1 $net $x $y $target $y]
+                set joined 1
+                break
+              }
+            }
+          }
+          if {!$joined} {
+            set ok 0
+          }
+        }
+        foreach point $met1 {
+          lassign $point x y
+          set joined 0
+          foreach mcon [lsort -real -index 0 $old_mcons] {
+            lassign $mcon mx0 my0 mx1 my1
+            set mx [expr {($mx0 + $mx1) / 2}]
+            set my [expr {($my0 + $my1) / 2}]
+            if {$my != $y} {
+              continue
+            }
+            set square [list [expr {$mx - $half}] [expr {$my - $half}] [expr {$mx + $half}] [expr {$my + $half}]]
+            if {[in_rects $mx $my $own] && [clear_of $square $others $spacing] && [covered $x $mx $y $old_metal]} {
+              lappend patches [list met1 $net $x $y $mx $my]
+              set joined 1
+              break
+            }
+          }
+          if {!$joined} {
+            set ok 0
+          }
+        }
+      }
+      if {$ok && ($best eq "" || [llength $patches] < [llength [lindex $best 2]])} {
+        set best [list $nx $new_orient $patches]
+      }
+    }
+  }
+  return $best
+}
+
+proc apply_patch {patch} {
+  lassign $patch kind net x y tx ty
+  set tech [[ord::get_db] getTech]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer $kind] ROUTED
+  $encoder addPoint $x $y
+  if {$tx != $x || $ty != $y} {
+    $encoder addPoint $tx $ty
+  }
+  if {$kind eq "met1"} {
+    $encoder addTechVia [$tech findVia L1M1_PR]
+  }
+  $encoder end
+}
+
 # the timer crashes on swapMaster from a cell without Liberty, so the
 # instance is made again under its own name
-proc rebuild {inst master} {
+proc rebuild {inst master x orient} {
   set name [$inst getName]
   set banned [[$inst getMaster] getName]
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
+  set y [lindex [$inst getLocation] 1]
   set connections {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+  foreach direction {INPUT OUTPUT} {
+    set iterm [$inst findITerm [signal_term [$inst getMaster] $direction]]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [signal_term $master $direction] [$iterm getNet]
     }
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $::block $master $name]
   $inst setOrient $orient
-  $inst setLocation {*}$location
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach {pin net} $connections {
     set iterm [$inst findITerm $pin]
@@ -228,223 +388,90 @@ proc rebuild {inst master} {
   return $inst
 }
 
-proc signal_pin {inst direction} {
-  foreach iterm [$inst getITerms] {
-    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
-      return $iterm
-    }
-  }
-  error "eco: [$inst getName] has no $direction pin"
-}
-
-# a drive-16 cell becomes two drive-8 cells side by side, each driving the
-# loads of one half of the net's extent, so that the stage delay and the
-# clock tree's balance stay close to the frozen block's
-proc split {inst master} {
-  set inst [rebuild $inst $master]
-  set name [$inst getName]_split
-  set twin [odb::dbInst_create $::block $master $name]
-  lassign [$inst getLocation] x y
-  $twin setOrient [$inst getOrient]
-  $twin setLocation [expr {$x + [$master getWidth]}] $y
-  $twin setPlacementStatus PLACED
-  [signal_pin $twin input] connect [[signal_pin $inst input] getNet]
-
-  # a dummy load of the clock tree drives nothing and is doubled as it is
-  set output [[signal_pin $inst output] getNet]
-  if {$output eq "NULL"} {
-    return 1
-  }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-  }
-  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-
-  set net [odb::dbNet_create $::block [$output getName]_split]
-  $net setSigType [$output getSigType]
-  if {[$output getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule [$output getNonDefaultRule]
-  }
-  [signal_pin $twin output] connect $net
-  foreach load [lrange $loads $half end] {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return 1
-}
-
-# a delay cell becomes a chain of buffers of about its delay, its own
-# instance taking the last stage
-proc chain {inst master stages} {
-  set inst [rebuild $inst $master]
-  set input [signal_pin $inst input]
-  set upstream [$input getNet]
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set name [format "%s_stage%d" [$inst getName] $stage]
-    set buffer [odb::dbInst_create $::block $master $name]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_net]
-    [signal_pin $buffer input] connect $upstream
-    [signal_pin $buffer output] connect $net
-    set upstream $net
-  }
-  $input disconnect
-  $input connect $upstream
-  return [expr {$stages - 1}]
-}
-
-set replaced 0
-set splits 0
-set stages_added 0
+# every banned cell is replaced in its own place, which keeps the clock
+# tree's structure and the frozen global route valid. A cell whose routed
+# access points all land on the new cell's pins, with short patches along
+# the old pins' own metal, keeps its nets' wires. The nets of the others lose
+# their wires and are routed again inside their frozen route guides, which
+# keeps the clock nets' non-default rule and length.
+set plans {}
+set rerouted [dict create]
 foreach inst [$block getInsts] {
   set banned [[$inst getMaster] getName]
   if {![dict exists $replacements $banned]} {
     continue
   }
-  lassign [dict get $replacements $banned] master stages
-  incr replaced
-  if {[regexp {^(sky130_fd_sc_hd__(clkinv|clkbuf|buf|inv|bufinv|bufbuf))_16$} $banned -> family]} {
-    set half_master [$db findMaster ${family}_8]
-    set net [[signal_pin $inst output] getNet]
-    set loads 2
-    if {$net ne "NULL"} {
-      set loads 0
-      foreach iterm [$net getITerms] {
-        incr loads [$iterm isInputSignal]
+  lassign [dict get $replacements $banned] driver load
+  set output [[$inst findITerm [signal_term [$inst getMaster] OUTPUT]] getNet]
+  set master [expr {$output eq "NULL" ? $load : $driver}]
+  set plan [keep_plan $inst $master]
+  if {$plan eq ""} {
+    set site [[$master getSite] getWidth]
+    set shift [expr {([[$inst getMaster] getWidth] - [$master getWidth]) / $site / 2 * $site}]
+    set plan [list [expr {[lindex [$inst getLocation] 0] + $shift}] [$inst getOrient] {}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set rerouted [[$iterm getNet] getName] 1
       }
     }
-    if {$loads < 2} {
-      rebuild $inst $master
-    } else {
-      incr splits [split $inst $half_master]
-    }
-  } else {
-    incr stages_added [chain $inst $master $stages]
   }
+  lappend plans [list $inst $master $plan]
+}
+
+set kept 0
+set patched 0
+set tech [$db getTech]
+set guide_box [odb::Rect]
+foreach item $plans {
+  lassign $item inst master plan
+  lassign $plan x orient patches
+  set inst [rebuild $inst $master $x $orient]
+  set own 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $rerouted [[$iterm getNet] getName]]} {
+      set own 0
+    }
+  }
+  incr kept $own
+  foreach patch $patches {
+    if {![dict exists $rerouted [[lindex $patch 1] getName]]} {
+      apply_patch $patch
+      incr patched
+    }
+  }
+
+  # the pin layers are guided over the new cell, which may reach past the
+  # old cell's guides
+  set box [$inst getBBox]
+  $guide_box init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $rerouted [$net getName]]} {
+      foreach layer {li1 met1 met2} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $guide_box 0
+      }
+    }
+  }
+}
+set ndr 0
+dict for {name flag} $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr ndr [expr {[$net getNonDefaultRule] ne "NULL"}]
 }
 global_connect
-puts "eco: $replaced banned cells replaced, $splits split in two, $stages_added chain stages added"
-report_corners "updated kit, banned cells replaced"
 
-# cells that keep their master and place since the last route are locked
-# while the legalizer runs, so that only new and resized cells move
-proc legalize {cells} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [dict get $cells $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-}
-
-# every net whose pins changed or whose cells changed or moved since the
-# last route loses its wires
-proc clear_changed {before} {
-  lassign $before cells nets
-  foreach name $::opens {
-    set net [$::block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      error "eco: open net $name is not found"
-    }
-    dict set nets [$net getName] {}
-  }
-  set ::opens {}
-  set touched [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] in $::fill_masters} {
-      continue
-    }
-    if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} {
-      dict set touched $name 1
-    }
-  }
-  set cleared 0
-  set ndr 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$changed} {
-        break
-      }
-      set changed [dict exists $touched [[$iterm getInst] getName]]
-    }
-    if {$changed} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr cleared
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        incr ndr
-      }
-    }
-  }
-  puts "eco: [dict size $touched] cells new, resized or moved, $cleared nets to route, $ndr of them with a non-default rule"
-  return $cleared
-}
-
-# a routed block can stop the router with DRT-1231 on a pin of a net that was
-# not touched; that net's wires are then removed and the route is run again
-proc route_details {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set nets {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      set iterm [$::block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if {$attempt >= 6 || [llength $nets] == 0} {
-      error "eco: detailed route: $message"
-    }
-    foreach net [lsort -unique $nets] {
-      puts "eco: removing the wires of [$net getName] after DRT-1231"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  set unrouted [unrouted_nets]
-  if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 19]"
-  }
-}
-
-proc route {tag before} {
-  clear_changed $before
-  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_$tag.rpt
-  route_details
-  write_db $::eco_dir/5_eco_$tag.odb
-}
+# the SDC's port budgets refer to a register clock pin near the mean clock
+# arrival, which it finds only once every clock cell has a timing view
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "eco: [llength $plans] banned cells replaced in place, $kept of them with their wires and $patched access patches"
+puts "eco: [dict size $rerouted] nets to route in their frozen guides, $ndr of them with a non-default rule"
+check_placement -verbose
+route_details
+write_db $eco_dir/5_eco_round0.odb
 
 # repair on extracted parasitics
 # nets made by the repair have no parasitics until the next extraction
@@ -452,59 +479,95 @@ proc route {tag before} {
 proc repair {label} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.05
   report_corners "$label, repaired"
 }
 
-# the split clock nets lose their parasitics and are timed on wire load until
-# the first extraction, which gives false skew, so timing repair waits for it
-set opens {}
-repair_design -slew_margin 20 -cap_margin 20
-report_corners "updated kit, start parasitics, design repaired"
-legalize [lindex $start 0]
-route round0 $start
-
-set rounds $::env(ECO_REPAIR_ROUNDS)
-for {set round 1} {$round <= $rounds} {incr round} {
-  extract round$round $eco_dir/5_eco_round[expr {$round - 1}].odb
-  report_corners "round $round extracted"
-
-  # open nets are routed again with the repaired ones
-  set opens [open_nets $eco_dir/round${round}_slow.spef]
-  puts "eco: [llength $opens] open nets after round [expr {$round - 1}]: [lrange $opens 0 19]"
-  if {[violations "round $round extracted"] == 0 && [llength $opens] == 0} {
-    break
+# the detailed router moves the wires of routed neighbours, and the
+# extraction then finds some trunk and spine nets open. Such a net loses its
+# wires only after the incremental global route, so that its frozen guides
+# and non-default rule stay as they are, and the detailed route connects it
+# again inside them.
+proc reroute_open {names} {
+  foreach name $names {
+    set net [$::block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      error "eco: open net $name is not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  set before [snapshot]
-  global_route -start_incremental -allow_congestion
-  repair "round $round"
-  legalize [lindex $before 0]
-  route round$round $before
+  route_details
 }
 
 # antennas
 # rerouted nets can break the rule again, so repair and routing repeat. The
 # repair's own global route must accept the channel's congestion, or the
-# router stops with DRT-0352.
-set antenna_rounds 3
-set antennas [check_antennas -report_file $reports/antennas_eco.txt]
-for {set round 0} {$round < $antenna_rounds && $antennas > 0} {incr round} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# router stops with DRT-0352. It runs in every repair round, because the
+# diodes load the long nets of the channel and the next extraction must see
+# them: added after the last round, twelve diodes on one repair buffer's net
+# gave 3.1 ns of slew.
+proc antennas {} {
+  set antennas [check_antennas -report_file $::reports/antennas_eco.txt]
+  for {set round 0} {$round < 3 && $antennas > 0} {incr round} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    route_details
+    set antennas [check_antennas -report_file $::reports/antennas_eco.txt]
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {$antennas > 0} {
+    error "eco: $antennas nets break an antenna rule after three repair rounds"
   }
-  route_details
-  set antennas [check_antennas -report_file $reports/antennas_eco.txt]
 }
-if {$antennas > 0} {
-  error "eco: $antennas nets break an antenna rule after $antenna_rounds repair rounds"
+
+set rounds $::env(ECO_REPAIR_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract round$round $eco_dir/5_eco_round[expr {$round - 1}].odb
+  report_corners "round $round extracted"
+  clock_figures "round $round extracted"
+
+  set open_names [open_nets $eco_dir/round${round}_slow.spef]
+  puts "eco: [llength $open_names] open nets after round [expr {$round - 1}]: [lrange $open_names 0 19]"
+  if {[violations "round $round extracted"] == 0 && [llength $open_names] == 0} {
+    break
+  }
+
+  # without -allow_congestion the incremental route rips up and reroutes
+  # about 12,000 nets of the crowded channel, whose detailed wires then short
+  set before [snapshot]
+  global_route -start_incremental -allow_congestion
+  repair "round $round"
+  legalize [lindex $before 0]
+  clear_changed $before
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_round$round.rpt
+  reroute_open $open_names
+  antennas
+  write_db $eco_dir/5_eco_round$round.odb
+}
+if {[check_antennas -report_file $reports/antennas_eco.txt] > 0} {
+  error "eco: nets break an antenna rule after the last repair round"
+}
+
+# open nets after the last detailed route
+for {set pass 1} {$pass <= 2} {incr pass} {
+  write_db $eco_dir/5_eco_open$pass.odb
+  extract open$pass $eco_dir/5_eco_open$pass.odb
+  set open_names [open_nets $eco_dir/open${pass}_slow.spef]
+  puts "eco: [llength $open_names] open nets before fill, pass $pass: [lrange $open_names 0 19]"
+  if {[llength $open_names] == 0} {
+    break
+  }
+  reroute_open $open_names
 }
 
 # fill and final views
@@ -534,13 +597,23 @@ write_verilog -remove_cells $physical $eco_dir/6_final.v
 extract final $eco_dir/6_final.odb
 file copy -force $eco_dir/final_slow.spef $eco_dir/6_final.spef
 report_corners "eco extracted"
+clock_figures "eco extracted"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/eco_hold.rpt
 set opens [open_nets $eco_dir/final_slow.spef]
 set unrouted [unrouted_nets]
 set failures [violations "eco extracted"]
-puts "eco: [llength $opens] open and [llength $unrouted] unrouted nets"
-if {$failures > 0 || [llength $opens] > 0 || [llength $unrouted] > 0} {
-  error "eco: the ECO database is not clean on extracted parasitics: $failures violations, [llength $opens] open nets [lrange $opens 0 19], [llength $unrouted] unrouted nets"
+set stream [open $reports/eco_route_drc.rpt]
+set faults [regexp -all {violation type} [read $stream]]
+close $stream
+set left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(KIT_UPDATE_BANNED)} {
+    lappend left [$inst getName]
+  }
+}
+puts "eco: [llength $opens] open and [llength $unrouted] unrouted nets, $faults router faults, [llength $left] banned instances"
+if {$failures > 0 || [llength $opens] > 0 || [llength $unrouted] > 0 || $faults > 0 || [llength $left] > 0} {
+  error "eco: the ECO database is not clean: $failures violations on extracted parasitics, [llength $opens] open nets [lrange $opens 0 19], [llength $unrouted] unrouted nets, $faults router faults, [llength $left] banned instances [lrange $left 0 9]"
 }

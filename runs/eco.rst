@@ -1,13 +1,13 @@
-Kit update by ECO (run3 block)
-==============================
+Kit update by ECO
+=================
 
 The kit update bans the library's delay cells and every drive-16 buffer and
 inverter, and raises the wire capacitance per unit length on met1 to met4
 by 10%. It is applied to the routed, frozen block by ``make kit-update`` and
-``make eco``. Every figure below comes from the run3 frozen block
-of commit ``7babbf0`` (run 3 of *Closure of the frozen block*), which holds 276 banned instances. The stage did
-not close on it, and the ECO database was not signed off. Figures resting
-on the SRAM's typical-only view are estimates.
+``make eco``. Every figure below comes from the frozen block of run 5 of
+*Closure of the frozen block* (flow of commit ``0415555``), which holds 304
+banned instances. Figures resting on the SRAM's typical-only view are
+estimates.
 
 Kit update
 ----------
@@ -24,7 +24,12 @@ of the platform's ``setRC.tcl`` with the met1 to met4 capacitance scaled by
 coupling and fringe term of met1 to met4 (the rules' Metal 2 to 5, since
 li1 is Metal 1) scaled by 1.1 and the resistance unchanged.
 
-The run3 block holds these banned instances:
+Each banned cell gets one replacement, written to ``replacements.txt``. A
+drive-16 cell takes the allowed cell of its function with the largest drive
+from its own, the plain or the clock family, and a cell that drives nothing
+takes the one with the nearest input capacitance. A delay cell becomes the
+slowest allowed drive-1 buffer, and hold repair makes up the rest of its
+delay. The run 5 block holds these banned instances:
 
 .. list-table::
    :header-rows: 1
@@ -32,27 +37,35 @@ The run3 block holds these banned instances:
    * - master
      - instances
      - use
+     - replacement
    * - ``clkinv_16``
-     - 77
-     - clock trunk, spines and taps
+     - 92
+     - clock trunk, spine, feeds and taps
+     - ``inv_12``
    * - ``buf_16``
-     - 96
+     - 104
      - repair buffers
+     - ``buf_12``
    * - ``clkbuf_16``
-     - 55
+     - 57
      - placement buffers
+     - ``buf_12``
    * - ``bufinv_16``
      - 4
      - dummy clock loads (``clkload*``)
+     - ``clkinv_2``
    * - ``dlygate4sd3_1``
-     - 38
+     - 41
      - hold buffers
+     - ``buf_1``
    * - ``dlymetal6s2s_1``
      - 3
      - repair buffers
+     - ``buf_1``
    * - ``clkdlybuf4s18_1``
      - 3
      - repair buffers
+     - ``buf_1``
 
 ECO stage
 ---------
@@ -64,67 +77,150 @@ updated rules and runs in a separate session on a written database,
 because extraction drops the router's patches from the database it runs
 in. The stage proceeds as follows:
 
-1. The frozen block is extracted and timed with the updated kit.
-2. Fillers are removed and an incremental global route is opened with
-   ``-allow_congestion``.
-3. A drive-16 cell with two or more loads becomes two drive-8 cells of its
-   function, side by side, with both inputs on the original input net. The
-   loads are sorted along the longer extent of the net and the far half is
-   moved to a new net (``<net>_split``) driven by the second cell
-   (``<cell>_split``). The new net takes the original net's signal type and
-   non-default rule. A dummy clock load with no output net is doubled as it
-   is, and a drive-16 cell with one load takes the largest allowed drive of
-   its family. A delay cell becomes a chain of ``buf_1`` cells of about its
-   delay at the slow corner.
-4. Design repair (slew and capacitance, 20% margins) runs on the start
-   parasitics. Timing repair waits for the first extraction, because the
-   split clock nets have lost their parasitics and are timed on the
-   Liberty's wire load model until then.
-5. Cells that kept their master and place are locked, the legalizer runs,
-   and every net whose pins changed or whose cells changed or moved loses
-   its wires. The incremental global route is closed and the block is
-   routed in detail. The stage fails on any net of two or more pins that
-   has no wire.
-6. Up to ``ECO_REPAIR_ROUNDS`` (2) times, the routed database is extracted,
-   nets whose pins do not meet in one piece of the extracted resistor
-   network are found, and design repair, setup repair (0.05 ns margin) and
-   hold repair (0.1 ns margin) run on the extracted parasitics. Changed and
-   open nets are then routed again as in step 5. The loop ends early when
-   the extraction shows no violation and no open net.
-7. Antenna repair and detailed routing repeat up to three times, then the
-   block is filled and written.
-8. The final database is extracted. The stage fails when any slew,
-   capacitance, setup or hold violation, open net or unrouted net is left,
-   and prints the counts.
+1. Fillers are removed, and every banned cell is replaced in its own place
+   by a cell that fits inside the old one's outline, so the clock tree keeps
+   its structure and the frozen global route stays valid.
+2. Where every routed access point of the old cell lands on a pin of the
+   new one, with clearance from its other li1, the cell keeps its nets'
+   wires. A via1 on the old input's met1 strap gets a short met1 patch
+   along the strap to one of the old cell's mcon positions and a new mcon
+   there. An output access left just outside the new cell is joined by a
+   li1 strip over the old pin's li1.
+3. The nets of the other replaced cells lose their wires and are routed in
+   detail inside their frozen route guides, before any signal net is
+   changed, so the clock trunk and spine nets keep their ``clock_trunk``
+   rule and their length. No global route runs in this step.
+4. The SDC is read again, because its port budgets refer to a register
+   clock pin near the mean clock arrival, which it can find only once every
+   clock cell has a timing view.
+5. Up to ``ECO_REPAIR_ROUNDS`` (4) times, the routed database is extracted
+   and checked for open nets, and design repair (20% slew and capacitance
+   margin), setup repair (0.05 ns margin) and hold repair (0.05 ns margin)
+   run on the extracted parasitics. Cells that kept their master and place
+   are locked while the legalizer runs, and the nets of new, resized or
+   moved cells are routed again through an incremental global route. Open
+   nets lose their wires only after that global route and are routed again
+   in their frozen guides. Antenna repair and detailed routing then repeat
+   up to three times. The loop ends when the extraction shows no violation
+   and no open net.
+6. The database is extracted up to twice more for open nets, which are
+   routed again in their guides, and the block is filled and written.
+7. The final database is extracted. The stage fails when any slew,
+   capacitance, setup or hold violation, open or unrouted net, router fault
+   or banned instance is left, and prints the counts.
 
-The open-net test was checked against the ECO database of the earlier
-reference-block run, which sign-off had failed on four clock nets with no
-or partial parasitics. On its slow SPEF the test reports exactly those
-nets (``clock_trunk_net_1``, ``clock_spine_net_4``, ``clock_spine_net_5``,
-``clock_spine_net_8``). On the run3 frozen block's SPEF it reports none.
+Clock tree options
+------------------
+
+Each option was timed at ss with the updated extraction rules and compared
+with the frozen block under the same rules. Rows two to four keep the
+frozen wires and only swap the cell (no connectivity check), to choose the
+replacement. Insertion delay and skew are the latest and earliest arrival
+at the register clock pins of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock inverters
+     - routing
+     - insertion (ns)
+     - skew (ns)
+   * - ``clkinv_16`` (frozen block)
+     - frozen
+     - 3.107
+     - 0.367
+   * - ``clkinv_8``, all 92
+     - frozen wires, swap only
+     - 3.720
+     - 0.461
+   * - ``inv_12`` on the 9 trunk and spine cells
+     - frozen wires, swap only
+     - 2.998
+     - 0.308
+   * - ``inv_12``, all 92
+     - frozen wires, swap only
+     - 3.039
+     - 0.349
+   * - ``inv_12``, all 92
+     - kept where the access points land, the rest routed in the frozen
+       guides (the stage, after its first detailed route)
+     - 3.063
+     - 0.359
+   * - two ``clkinv_8`` split by load
+     - incremental global route with congestion relief (run 3 attempt)
+     - about 0.5 higher before routing, 6.26 after
+     - 2.4 spread
+
+Swapping all 92 clock inverters for ``clkinv_8`` pushes the slowest sink
+past the specification's 3.5 ns, since every stage of the trunk, spine,
+feeds and taps loses half its drive on an unchanged wire. ``inv_12`` is
+allowed, has three quarters of the drive and two thirds of the input
+capacitance, and gives a slightly faster tree, so the kit update now
+chooses the largest allowed drive of the function rather than the largest
+of the own family.
+
+Only 16 of the 92 clock inverters keep their wires. The other access points
+lie on li1 fingers that ``inv_12`` does not have at that place, or would
+come closer than 0.17 um to the new cell's other li1. Their nets lose their
+wires and are routed again inside the frozen guides, which hold the route
+that the frozen global route found with the ``clock_trunk`` rule. The
+extracted capacitance of the 2,225 ``clock_*`` nets went from 18.450 pF to
+18.520 pF. The trunk and spine nets changed by at most 4.2% and the feed
+and tap nets by at most 8.6%, and the nine nets that grew by more than 1.5
+times are clock pad nets of under 2 fF. The extraction found no open net after this step.
+
+The run 3 attempt had a second fault that made its hold misses look worse
+than they were. The SDC places the input and output budgets against a
+register clock pin near the mean clock arrival, which it looks up when it
+is read. With the updated Liberty the banned clock inverters have no timing
+view, so the clock reached no register, the budgets fell back to the ideal
+clock edge, and every input path lost the full insertion delay in hold:
+
+.. code-block:: text
+
+   round 1 extracted slow: setup wns -0.326 tns -0.326, hold wns -2.410 tns -679.792
+   Startpoint: scan_in[0] (input port clocked by clk)
+   -2.41   slack (VIOLATED)
+
+The stage now reads the SDC again once every banned cell is replaced. The
+same database then times at +0.129 ns of hold at ss and -0.025 ns at ff,
+and hold repair added five buffers.
+
+The detailed router moves the wires of routed neighbours, and after each
+repair round the extraction found some trunk and spine nets in two pieces,
+with one pin cut off at a via stack:
+
+.. code-block:: text
+
+   eco: 5 open nets after round 1: clock_trunk_net_2 clock_spine_net_4 clock_spine_net_5 clock_spine_net_6 clock_spine_net_7
+   eco: 2 open nets after round 2: clock_trunk_net_1 clock_spine_net_8
+
+Routing them again through the incremental global route, as run 3 did,
+would expose them to congestion relief again. Such a net now loses its
+wires only after the incremental global route, keeps its frozen guides and
+rule, and is connected again by the detailed route. The five nets of round
+1 came back whole, but every later detailed route opened others (two after
+round 2, three spine nets after round 4), so the check is repeated before
+fill and the stage cannot yet promise to converge.
 
 Results
 -------
 
-The stage was run with ``ECO_START=build/frozen_run3/6_final.odb`` into
-``build/eco_dev/run3`` (the make recipe's command, run directly). Round 0
-replaced all 276 banned instances (160 splits with a twin on a new net, 4
-doubled dummy loads, 193 chain stages added) and routed 1,863 nets, 17 of
-them with the ``clock_trunk`` rule, in 23 minutes. The routed database
-holds no banned instance and no open or unrouted net. Its first extraction
-showed a broken clock tree, so the run was stopped during the round 1
-repair, and no final database was written.
+The stage was run with ``ECO_START`` set to a copy of the run 5 block, into
+``build/eco_dev2/run`` with the recipe's environment and 4 threads. The
+first detailed route (replacement in place) took 12 minutes, each later
+repair round 9 to 12 minutes, most of it in detailed routing. After a fix
+to the script the run was resumed from the intermediate database of the
+round before, so the database below comes from the stage's steps but not
+from one uninterrupted run.
 
-The frozen column is the whole sign-off of the run3 block on the installed
-kit (the same database). With the updated Liberty the 276 banned instances
-do not link, so the clock does not reach most registers and the stage's
-own slack on the unchanged block (+11.08 ns) means nothing. The middle
-column therefore times the unchanged block with the installed cells and
-the updated extraction rules, under the flow's SDC. The ECO column is the
-round 0 database, extracted with the updated rules and timed under the
-flow's SDC by the stage. Clock latency in the last two columns is the
-largest sink arrival reported by ``report_clock_skew``, which is not the
-sign-off figure.
+The frozen column is the sign-off of the run 5 block on the installed kit
+and ``make clock-report`` on its parasitics. The middle column times the
+same database with the installed cells, since the banned ones have no view
+in the updated Liberty, and the updated extraction rules, under the
+``func`` SDC with 5% OCV. The ECO column is the stage's own final
+extraction with the updated kit under the flow's SDC. Insertion delay and
+skew are the latest and earliest register clock arrival at ss.
 
 .. list-table::
    :header-rows: 1
@@ -132,127 +228,100 @@ sign-off figure.
    * - figure
      - frozen block, installed kit
      - frozen block, updated rules
-     - ECO database, round 0
+     - ECO database
    * - setup WNS, ss
-     - +1.860 ns
-     - +1.569 ns
-     - -9.894 ns (74 endpoints)
+     - +1.972 ns
+     - +1.671 ns
+     - +0.056 ns
+   * - setup TNS
+     - 0
+     - 0
+     - 0
    * - worst hold, ff
-     - +0.091 ns
+     - +0.092 ns
      - +0.096 ns
-     - -1.489 ns
+     - +0.046 ns
    * - worst hold, ss
-     - +0.494 ns
-     - +0.503 ns
-     - -3.829 ns
-   * - hold endpoints below 0
-     - 0
-     - 0
-     - 3,382
-   * - clock latency, ss, largest
-     - 2.817 ns (sign-off)
-     - 3.19 ns
-     - 6.26 ns
+     - +0.467 ns
+     - +0.485 ns
+     - +0.342 ns
+   * - hold-buffer share
+     - 0.08%
+     - 0.08%
+     - 0.04% (44 buffers, 171 um2)
+   * - clock insertion delay, ss
+     - 3.000 ns
+     - 3.107 ns
+     - 3.171 ns
    * - clock skew, ss
-     - 0.327 ns (sign-off)
-     - not measured
-     - not measured
+     - 0.359 ns
+     - 0.367 ns
+     - 0.371 ns
    * - clock-pin slew, tt
-     - 114.9 ps
+     - 115.3 ps
      - not measured
      - not measured
    * - pins over the slew limit
-     - 119 (ss)
-     - 226
-     - 868
+     - 92 (ss)
+     - 192
+     - 247
    * - capacitance misses
      - 0
      - 0
-     - 24
-   * - wire capacitance, ss
-     - 524.8 pF
-     - not measured
-     - not measured
-   * - cells new, resized or moved
+     - 6
+   * - instances added, removed
      -
      -
-     - 1,067
+     - 291 (108 diodes), 0
+   * - instances resized, moved
+     -
+     -
+     - 718 (304 banned), 0
    * - nets rerouted
      -
      -
-     - 1,863
+     - 2,801, of which 123 ``clock_*``
    * - open or unrouted nets
      - 0
      - 0
      - 0
    * - banned instances
-     - 276
-     - 276
+     - 304
+     - 304
      - 0
 
-Causes
-------
-
-The clock tree of the round 0 database is about 3.4 ns slower at its
-slowest sink than the frozen tree under the same rules, and its branches
-differ by up to 2.4 ns. Two causes were found.
-
-The split itself adds about 0.5 ns of insertion delay. Timed with
-placement estimates and the updated ``setRC.tcl``, the unchanged tree
-reaches its slowest sink at 3.26 ns and the split tree at 3.82 ns, while
-the spread between sinks grows by only 0.06 ns. A trunk or spine net has
-two loads far apart, so each half keeps most of the original wire (0.19 pF
-each for 0.23 pF before) and is driven by half the strength. Each trunk
-stage slows from about 0.26 ns to 0.40 ns. On these nets the split buys
-nothing over a single drive-8 cell.
-
-The reroute made clock nets much longer. With ``-allow_congestion`` the
-incremental global route dropped the non-default rule of seven trunk and
-spine nets to reduce congestion:
+The ECO database fails the stage's final check:
 
 .. code-block:: text
 
-   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_spine_net_4
-   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_net_2
+   eco extracted slow: setup wns 0.056 tns 0.000, hold wns 0.342 tns 0.000
+   eco extracted: clk insertion 3.171 ns, earliest 2.800 ns, skew 0.371 ns
+   eco extracted: 247 slew, 6 capacitance, 0 setup and 0 hold violations
+   eco: 0 open and 0 unrouted nets, 4 router faults, 0 banned instances
 
-The frozen block's own route shows no such warning. Comparing the
-extracted capacitance of each clock net before and after the ECO, 27 of
-3,350 clock nets grew by more than 1.5 times: ``clock_spine_net_4`` from
-0.124 to 0.346 pF, ``clock_trunk_net_2`` from 0.161 to 0.362 pF and
-``clock_tap_net_542`` from 0.063 to 0.681 pF. No clock cell moved more
-than 17 um in legalization, so the growth is in the routes. The slow
-branches then show as 3,382 hold misses and the fast ones as setup misses,
-neither of which timing repair can mend.
+The slew and capacitance misses sit on the nets of repair buffers that feed
+memory inputs and carry antenna diodes. In the first complete run the
+antenna repair ran after the last repair round and put twelve diodes on
+one such net (``wire25509/X`` at 3.1 ns and 0.17 pF, 306 pins over). It now
+runs inside every repair round, and one more round on that database
+brought the misses to 247, worst 2.31 ns at ``memory_input_2/A``. The
+repair buffers are sized on placement estimates for nets that only the next
+extraction measures, so each round leaves new misses on the long nets to
+the memory inputs. The three spine nets routed again before fill moved the
+clock insertion delay from 3.066 to 3.171 ns. The router faults are the frozen
+block's own met4 spacing fault on ``memory_input_net_354``, which every
+detailed route of the stage tries and fails to clear.
 
-A second round 0 (``build/eco_dev/exp``) gave met3 and met4 their full
-capacity in the incremental global route (adjustment 0 in place of the
-flow's 0.1). Only two nets lost the rule (``clock_spine_net_4`` and its
-twin), the slowest sink came down from 6.26 to 5.04 ns and setup WNS from
--9.894 to -3.884 ns, but hold was no better (-3.972 ns at ss, 3,477
-endpoints) and 27 clock nets still grew by more than 1.5 times
-(``clock_feed_net_650`` from 0.152 to 0.441 pF). The stage keeps the
-full capacity on met3 and met4.
+Not run
+-------
 
-Two problems of the earlier attempt are cured. Every net of the round 0
-database is routed and connected, the trunk and spine nets included, and
-timing repair now runs on extracted parasitics only.
-
-Open
-----
-
-- The clock nets must be routed without congestion relief, for example by
-  routing the trunk, spine and tap nets in a first incremental pass on
-  their own before the signal nets, and the split should be kept for nets
-  whose loads cluster round the driver. A trunk stage with two distant
-  loads needs a drive-8 cell at each load instead, at the cost of one more
-  stage on that branch and its twin.
-- Rounds 1 and 2, antenna repair, fill, the final check, the GDS and the
-  sign-off run (``signoff run signoff/hough_finder_eco.toml -j 4 --out
-  build/eco_dev/signoff_run3 -D eco=build/eco_dev/run3 -D
-  frozen=build/frozen_run3``) were not reached, so hold at ff after the
-  delay-cell chains, clock-pin slew and skew under sign-off, the router's
-  shorts and the antenna state of the ECO database are unchecked.
-- The total run time is unknown. Round 0 took 23 minutes at 4 threads, 16
-  of them in detailed routing (4 in pin access and 12 in 49 search and
-  repair passes, from 11,050 violations down to 2), and every later round
-  adds an extraction and a detailed route.
+- The stage has not ended clean on its own check in any run. The run was
+  resumed twice from intermediate databases after changes to the script
+  (the open-net handling and the antenna repair inside the rounds), so the
+  committed script has not run from start to end.
+- ``signoff run signoff/hough_finder_eco.toml`` was not run, because the
+  stage's own extracted figures are not clean. Clock-pin slew at tt,
+  port skew, DRC, LVS and the bench on the ECO netlist are therefore
+  unchecked.
+- The kept access patches (22 cells, 5 patches) are proved connected by the
+  extraction's open-net check only. No DRC deck has run on them.

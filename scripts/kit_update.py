@@ -198,9 +198,13 @@ with open(os.path.join(out, "banned.txt"), "w") as handle:
     handle.writelines(name + "\n" for name in sorted(banned))
 
 # replacements
-# a drive-16 cell takes the largest allowed drive of its family, and a delay
-# cell a chain of the slowest allowed drive-1 buffer with about its delay at
-# the slow corner, both driving one such buffer from a 0.2 ns edge
+# a drive-16 cell takes the allowed cell of its function with the largest
+# drive from its own, the plain or the clock family, and a delay cell the
+# slowest allowed drive-1 buffer, driving one such buffer from a 0.2 ns edge.
+# Both go in place of the banned cell, and hold repair on the extracted block
+# makes up what a delay cell gave. A cell that drives nothing is a load of
+# the clock tree and takes the allowed cell of its function with the nearest
+# input capacitance instead.
 bodies = {name: body for name, first, last, body in liberty_cells(library_lines["ss_100C_1v60"])}
 kinds = {name: cell_kind(body) for name, body in bodies.items()}
 allowed = {name for name, kind in kinds.items() if kind and name not in banned and "lpflow" not in name}
@@ -211,14 +215,13 @@ def drive_of(name):
     return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
-chain_buffers = [name for name in allowed if kinds[name] == "buffer" and drive_of(name)[1] == 1
+delay_buffers = [name for name in allowed if kinds[name] == "buffer" and drive_of(name)[1] == 1
                  and drive_of(name)[0].split("__")[-1] in ("buf", "clkbuf")]
-if not chain_buffers:
-    fail("no allowed drive-1 buffer for delay chains")
+if not delay_buffers:
+    fail("no allowed drive-1 buffer for delay cells")
 reference_slew = 0.2
-reference_load = {name: input_capacitance(bodies[name]) for name in chain_buffers}
-chain_buffer = max(chain_buffers, key=lambda name: cell_delay(bodies[name], reference_slew, reference_load[name]))
-stage_delay = cell_delay(bodies[chain_buffer], reference_slew, reference_load[chain_buffer])
+reference_load = {name: input_capacitance(bodies[name]) for name in delay_buffers}
+delay_buffer = max(delay_buffers, key=lambda name: cell_delay(bodies[name], reference_slew, reference_load[name]))
 
 replacements = []
 for name in sorted(banned):
@@ -226,27 +229,26 @@ for name in sorted(banned):
     if kinds.get(name) is None:
         fail("%s is not found at ss_100C_1v60" % name)
     if banned[name]["ss_100C_1v60"] == "delay cell":
-        delay = cell_delay(bodies[name], reference_slew, reference_load[chain_buffer])
-        stages = max(1, int(round(delay / stage_delay)))
-        replacements.append((name, chain_buffer, stages))
-        print("kit_update: %s %.3f ns, %d x %s at %.3f ns" % (name, delay, stages, chain_buffer, stage_delay))
+        delay = cell_delay(bodies[name], reference_slew, reference_load[delay_buffer])
+        own = cell_delay(bodies[delay_buffer], reference_slew, reference_load[delay_buffer])
+        replacements.append((name, delay_buffer, delay_buffer))
+        print("kit_update: %s %.3f ns becomes %s at %.3f ns" % (name, delay, delay_buffer, own))
         continue
+    library = family.split("__")[0] + "__"
+    stem = "buf" if kinds[name] == "buffer" else "inv"
     families = [family] if "lpflow" not in family else []
-    stem = "clk" if "clk" in family.split("__")[-1] else ""
-    families.append(family.split("__")[0] + "__" + stem + ("buf" if kinds[name] == "buffer" else "inv"))
-    choice = None
-    for candidate_family in families:
-        sizes = [candidate for candidate in allowed if drive_of(candidate)[0] == candidate_family
-                 and kinds[candidate] == kinds[name]]
-        if sizes:
-            choice = max(sizes, key=lambda candidate: drive_of(candidate)[1])
-            break
-    if choice is None:
+    families += [library + stem, library + "clk" + stem]
+    sizes = [candidate for candidate in allowed if drive_of(candidate)[0] in families and kinds[candidate] == kinds[name]]
+    if not sizes:
         fail("no allowed replacement for " + name)
-    replacements.append((name, choice, 1))
-    print("kit_update: %s becomes %s" % (name, choice))
+    choice = max(sizes, key=lambda candidate: (drive_of(candidate)[1], drive_of(candidate)[0] == family))
+    loads = [candidate for candidate in allowed if kinds[candidate] == kinds[name]
+             and drive_of(candidate)[0] in families + [library + "bufinv"]]
+    load = min(loads, key=lambda candidate: abs(input_capacitance(bodies[candidate]) - input_capacitance(bodies[name])))
+    replacements.append((name, choice, load))
+    print("kit_update: %s becomes %s, as a load %s" % (name, choice, load))
 with open(os.path.join(out, "replacements.txt"), "w") as handle:
-    handle.writelines("%s %s %d\n" % item for item in replacements)
+    handle.writelines("%s %s %s\n" % item for item in replacements)
 
 # Liberty without the banned cells
 for corner, lines in library_lines.items():
