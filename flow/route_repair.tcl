@@ -66,8 +66,46 @@ proc antennas_and_faults {} {
 
 # repair_design places its buffers along the placement's Steiner estimate,
 # so it leaves a net whose route runs far longer than that estimate as it is
-# (a 438 um net down a macro gap stayed at 0.50 ns through two rounds). Such
-# a net gets one buffer halfway from its driver to the loads over the limit.
+# (a 438 um net round a macro stayed at 0.50 ns through two rounds). Such a
+# net gets one buffer on its route guides, at the point off the macros that
+# lies about as far from the driver as from the loads over the limit.
+# The straight midpoint of that net fell on the macro, and the legalizer put
+# the buffer back beside the driver.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# points every 20 um along a guide's long side
+proc guide_points {box} {
+  set step [expr {20 * [$::block getDbUnitsPerMicron]}]
+  set points {}
+  if {[$box dx] >= [$box dy]} {
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      lappend points $x $y
+    }
+  } else {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $step} {
+      lappend points $x $y
+    }
+  }
+  return $points
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set splits 0
 proc split_long_nets {report} {
   report_check_types -max_slew -violators > $report
@@ -105,8 +143,26 @@ proc split_long_nets {report} {
       lappend ys $y
       lappend pins $pin
     }
-    set x [expr {($x0 + ([tcl::mathop::+ {*}$xs] / [llength $xs])) / 2000.0}]
-    set y [expr {($y0 + ([tcl::mathop::+ {*}$ys] / [llength $ys])) / 2000.0}]
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best {}
+    foreach guide [[$::block findNet $name] getGuides] {
+      set box [$guide getBox]
+      foreach {gx gy} [guide_points $box] {
+        if {[inside_macro $gx $gy]} {
+          continue
+        }
+        set balance [expr {abs(abs($gx - $x0) + abs($gy - $y0) - abs($gx - $x1) - abs($gy - $y1))}]
+        if {$best eq "" || $balance < [lindex $best 0]} {
+          set best [list $balance $gx $gy]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set best [list 0 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    set x [expr {[lindex $best 1] / 1000.0}]
+    set y [expr {[lindex $best 2] / 1000.0}]
     incr ::splits
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins [get_pins $pins] -location [list $x $y] \
       -buffer_name long_net_buffer_$::splits -net_name long_net_$::splits

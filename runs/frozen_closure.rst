@@ -70,6 +70,84 @@ reported one ``m4.2`` spacing fault there (at 2147.80, 141.34 um). The
 routing stage now runs further detailed-routing passes while the router's
 report holds a fault, and fails if one is left.
 
+Stub alignment
+--------------
+
+Run 5's DEF shows the faulty stub:
+
+.. code-block:: text
+
+   - memory_input_net_354 ( memory_input_354 X ) ( bank\[6\].u_vote_bank/ram/sram din0[29] )
+     + ROUTED met4 ( 2147550 141100 ) ( * 141970 0 )
+       NEW met4 ( 2147550 141100 ) ( 2147740 * )
+       NEW met4 ( 2147740 140420 ) ( * 141100 )
+       NEW met3 ( 2147740 140420 ) ( 2147970 * )
+
+The buffer was centred under the pin, which put its output at x = 2147.97 um,
+0.42 um right of the pin's centre (2147.55 um). The router dropped the via
+to met4 between the two and jogged on met4 0.34 um below the macro's edge,
+and the jog's step against the pin broke the met4 spacing. The buffers of
+``din0[28]`` and ``din0[30]`` had their outputs 0.10 and 0.06 um from their
+pins, and those stubs ran straight up. The placement stage now puts each
+buffer on the site that brings its output nearest to the pin's centre
+(within half a site). Runs 6 and 7 routed with no router fault.
+
+Repair after detailed routing
+-----------------------------
+
+The slew misses sit on nets whose detailed route is much longer than the
+global route promised, and no margin of the repair on global-route
+parasitics that finished could cover them. The new stage
+``flow/route_repair.tcl`` (``make route-repair``) works on the routed
+database. It extracts with the kit's ``max`` and ``min`` rules in a session
+of its own, repairs slew and capacitance with a 10% margin on those
+parasitics, legalizes only new and resized cells, removes the wires of every
+changed net and of every net that the extraction shows in more than one
+piece, and routes them again incrementally. It repeats this up to four
+times and fails unless the extraction is clean and the router has no fault.
+On run 5's routed database its extraction gave 91 slew pins against
+sign-off's 92, setup +1.970 ns against +1.972 ns and hold +0.093 ns against
++0.092 ns, so it judges the block much as sign-off does.
+
+Run 6 (run 5's flow with the aligned buffers) left 56 pins after routing,
+and the stage's rounds gave 48, 36 and 36. The repair builds its buffering
+on the placement's Steiner estimate, while the routes were up to three times
+longer. For example ``u_register_file/net13914``, a ``buf_4`` with two
+loads at 328 um half-perimeter, extracted at 205 fF and 1.54 kohm and
+reached 0.91 ns. New buffers were also displaced by up to 150 um in the
+crowded channel. Run 6 was stopped.
+
+Long nets
+---------
+
+The placement repair had driven channel nets of up to 1 mm from single
+``buf_12`` and drive-16 cells. In run 6's routed block 647 signal nets were
+longer than 400 um in half-perimeter and 198 longer than 600 um, and 716
+nets carried antenna diodes, for example:
+
+.. code-block:: text
+
+   net23066  clkbuf_16  2 loads  11 diodes  hpwl 979 um  0.54 ns at ss
+   bank[2].u_vote_bank/ram/net21593  clkbuf_16  27 diodes  hpwl 831 um
+
+Run 7 runs the placement repair with ``-max_wire_length 400`` (591 long
+wires, 795 buffers in 933 nets where run 6 had 220 in 404). Its routed block
+had 30 pins over the limit, and the stage's rounds brought them to 10, 4 and
+1. The last, ``net15302``, is a ``buf_12`` in the channel driving a
+repeater below bank 2 round the macro (438 um in a straight line), at
+0.50 ns. The repair saw nothing to fix on its Steiner estimate, and a
+buffer at the straight midpoint fell on the macro, so the legalizer put it
+back beside the driver. The stage now gives such a net one buffer on its
+route guides, at the point off the macros about as far from the driver as
+from the loads over the limit.
+
+After every round's detailed route, the extraction showed two or three
+clock trunk and spine nets (``clock_trunk_net_2``, ``clock_spine_net_6``,
+``clock_spine_net_7``) in more than one piece, though none of them had been
+changed. The router had moved parts of them while it cleared the spacing of
+nearby nets. The next round routes such nets again, and the stage ends only
+when none is open.
+
 Results
 -------
 
