@@ -1,7 +1,7 @@
 Area from synthesis to the routed block
 =======================================
 
-The routed block of commit ``cc712e8`` holds 56,703 cells and 463,223 um2 of
+The routed block of commit ``cc712e8`` held 56,703 cells and 463,223 um2 of
 cell area, against 41,382 cells and 274,651 um2 in its synthesized netlist.
 Cell area here counts standard cells and antenna diodes, without well taps
 and fill, as in the run table. The growth of 188,572 um2 (69%) was read out
@@ -118,6 +118,36 @@ core reset, the largest trees are the select lines of the drift-table lookup
 (``u_event_time/drift_index``, up to 55 buffers and 516 loads each) and of
 the register file's read multiplexer (``copy_address``). Of the added
 cells, 14,330 (108,868 um2) are placed in the central channel.
+
+Run 7
+-----
+
+Run 7 of *Closure of the frozen block* (commit ``6ee3f90``) bounds the
+placement repair's wire length at 400 um and repairs after routing. Its
+routed block holds 57,243 cells and 472,429 um2, read out the same way with
+``make area-readout``:
+
+.. code-block:: text
+
+   class                                 cells     area um2
+   synthesized netlist                   41382     274650.9
+   synthesized cells removed             -1753      -9278.9
+   scan swap                              5039      31564.0
+   upsized                                6588      39559.2
+   clock tree                             2231      18729.2
+   clock gate clones                       997      22454.0
+   tie cells added                          18         67.6
+   antenna diodes                         1699       4251.6
+   port buffers                            160       1267.5
+   hold buffers                             42        420.4
+   repair buffers                        12467      88743.9
+   routed block                          57243     472429.3
+
+The repeaters (``wire`` buffers) number 1,693 cells and 17,966 um2.
+Against ``cc712e8``, the upsizing fell from 41,703 to 39,560 um2 and the
+antenna diodes from 3,108 to 1,699. The memory input buffers add 432 cells and 2,162 um2, and the
+post-route stage 5 cells. The scan enable tree holds 582 repair buffers
+(5,808 um2) and the resets 89 (818 um2).
 
 Where the cells are added
 -------------------------

@@ -158,46 +158,74 @@ Results
      - ``cc712e8``
      - run 3 (``7babbf0``)
      - run 5 (``0415555``)
+     - run 7 (``6ee3f90``)
    * - setup slack, func, ss
      - +1.949 ns
      - +1.860 ns
      - +1.972 ns
+     - +1.450 ns
    * - hold slack, ff
      - +0.028 ns
      - +0.091 ns
      - +0.092 ns
+     - +0.090 ns
    * - clock-pin slew at tt (limit 150 ps)
      - 141.2 ps
      - 114.9 ps
      - 115.3 ps
+     - 123.9 ps
    * - clock skew / latency at ss
      - 0.435 / 2.794 ns (clock report)
      - 0.327 / 2.817 ns
      - 0.342 / 2.700 ns (clock report 0.359 / 3.000 ns)
+     - 0.417 / 2.833 ns (clock report 0.438 / 3.167 ns)
    * - pins over the slew limit at ss
      - 119 (worst 0.767 ns)
      - 92 (worst 0.710 ns)
      - 92 on 12 nets (worst 0.788 ns)
+     - none
    * - antenna nets
      - 1
+     - 0
      - 0
      - 0
    * - DRC
      - 0
      - 1 (``m4.2``)
      - 1 (``m4.2``, same stub)
+     - 0
    * - cell area
      - 463,223 um2
      - 471,323 um2
      - 472,542 um2
+     - 472,429 um2
    * - hold buffers
      - 0.02%
+     - 0.08%
      - 0.08%
      - 0.08%
    * - IR drop
      - 0.27%
      - 0.28%
      - 0.28%
+     - 0.28%
+
+Run 7 passes every check of ``signoff run signoff/hough_finder.toml``
+(``-j 10``, with ``--record``) once the four rows of the frozen level are
+taken off the pending list: no slew pin over the limit at any corner, no
+router fault, DRC and LVS clean. Its clock report on sign-off's SPEF gives
+an insertion delay of 3.167 ns and a skew of 0.438 ns at ss, and the trunk
+0.573 ns/mm against 0.6. The trunk is slower than run 5's 0.518 ns/mm
+(1.674 ns against 1.514 ns to the farthest feed). The trunk and spine nets'
+wire capacitance is within 10% of run 5's, and the reopened nets that the
+post-route stage routed again kept theirs within 3%, so the cause lies
+elsewhere and was not traced. The worst setup path is
+now a bank loop through four repeaters of the new wire length bound into
+``din0[13]`` of bank 2 (+1.450 ns). Scan shift passed on all eight chains,
+and the reset simulation and the scan-port check on the routed netlist
+passed. The margins left for the kit update are 26 ps of clock-pin slew at
+tt, 0.090 ns of hold at ff, 0.027 ns/mm on the trunk and 0.333 ns of
+insertion delay.
 
 Run 5 removed the five clock feed nets from the slew misses, but the routes
 of other channel nets detoured further, so the count stayed at 92 pins on

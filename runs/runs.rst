@@ -130,3 +130,23 @@ are estimates.
      - 1 (``m4.2``), 0 antenna nets
      - 472,542
      - *Closure of the frozen block* (run 5)
+   * - memory input buffers under their pins, post-route repair (stopped)
+     - flow of ``7625d0c`` without the wire length bound
+     - post-route repair, round 4, stopped
+     - +1.715 (flow extraction)
+     - 0.000
+     - +0.075 (fast, flow extraction)
+     - 0
+     - 0 router faults, 36 slew pins
+     - not read
+     - *Closure of the frozen block* (run 6)
+   * - repeaters every 400 um, post-route repair with guided splits
+     - ``6ee3f90``
+     - GDS and whole sign-off
+     - +1.450 (sign-off)
+     - 0.000
+     - +0.090 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,429
+     - *Closure of the frozen block* (run 7)

@@ -4,11 +4,11 @@
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 5 of *Closure of the frozen block*). It is 2,453 x 1,638 um, with four columns of two macros and the logic in the central channel.
+The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 7 of *Closure of the frozen block*, commit `6ee3f90`). It is 2,453 x 1,638 um, with four columns of two macros and the logic in the central channel.
 
 ## Targets and results
 
-The figures come from the RTL of commit `ef7c424` and the flow of commit `0415555` (run 5 of *Closure of the frozen block*), built stage by stage at 8 threads from the clock tree of the same flow and signed off with `signoff run -j 12` (run 5 used the routing stage's last database, which holds the fault below), not from a clean checkout. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate. The ECO level `hough_finder_eco` has no figures yet (see State).
+The figures come from the RTL of commit `ef7c424` and the flow of commit `6ee3f90` (run 7 of *Closure of the frozen block*), built stage by stage at 8 threads and signed off with `signoff run -j 10 --record`, from which `runs/signoff.csv` is recorded. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate. The ECO level `hough_finder_eco` has no signed-off figures yet (see State).
 
 | target | limit | measured (frozen block) | run |
 |---|---|---|---|
@@ -20,30 +20,30 @@ The figures come from the RTL of commit `ef7c424` and the flow of commit `041555
 | equivalence, RTL match, crossings, structure | pass | pass | sign-off logic group |
 | outline | 3,980,000 to 4,060,000 um2 | 4,017,123 um2 | sign-off goals |
 | starting utilization | 45% | 45.1% (51.0% after routing) | `make check-floorplan`, sign-off |
-| setup slack, func | 0 ns | +1.97 ns (estimate) | sign-off slack |
-| hold slack, func and shift | 0 ns | +0.092 ns at ff | sign-off slack |
-| clock insertion delay | 3.5 ns | 3.000 ns at ss | `make clock-report` on sign-off's SPEF |
-| clock skew | 0.6 ns | 0.359 ns at ss | `make clock-report` |
-| clock trunk | 0.6 ns/mm at ss | 0.518 ns/mm | `make clock-report` |
-| clock-pin slew at tt | 150 ps | 115.3 ps | sign-off clocks |
-| maximum slew | 0.5 ns | 92 pins over at ss on 12 nets (worst 0.788 ns), none at tt and ff, missed | sign-off electrical |
+| setup slack, func | 0 ns | +1.45 ns (estimate) | sign-off slack |
+| hold slack, func and shift | 0 ns | +0.090 ns at ff | sign-off slack |
+| clock insertion delay | 3.5 ns | 3.167 ns at ss | `make clock-report` on sign-off's SPEF |
+| clock skew | 0.6 ns | 0.438 ns at ss | `make clock-report` |
+| clock trunk | 0.6 ns/mm at ss | 0.573 ns/mm | `make clock-report` |
+| clock-pin slew at tt | 150 ps | 123.9 ps | sign-off clocks |
+| maximum slew | 0.5 ns | no pin over at any corner | sign-off electrical |
 | hold buffers | under 8% of cell area | 0.08% | `make hold-share` |
 | static IR drop | 2% per rail | 0.28% | sign-off ir |
 | antennas | clean | clean | sign-off antenna |
-| DRC, LVS, routing | clean | one met4 spacing fault on a memory input stub, missed | routing stage, sign-off |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
 | four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | `make reset-sim` |
 | scan ports in func | `scan_in` captured by no register | pass on the synthesized and routed netlists | `make scan-func-paths` |
 | scan shift through every chain | each chain shifts its traced length | all 8 chains at their traced length, with SDF delays at ff | `make scan-shift` |
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. On the frozen block, the last sign-off run passes every check but `electrical` (92 pins over the slew limit at ss) and the routing and DRC checks (one met4 spacing fault where a memory input buffer's stub meets `din0[29]` of bank 6). The routing stage now fails on that fault, so `make` stops there until it is fixed. Both stand in `signoff/pending` with their figures and causes.
+The design is not signed off, and release 1.0 is not declared. The frozen level `hough_finder` passes every check of its sign-off in run 7, built stage by stage, and every own script passes on it: utilization, insertion delay, skew and trunk delay, hold-buffer share, the four-state reset simulation on the RTL and the routed netlist, the scan-port check, and scan shift through all eight chains. `signoff/pending` holds no row of that level. A `make signoff` from a clean checkout of `6ee3f90` was started to repeat these figures in one call, and its result is not yet recorded here.
 
-Closed in this round: the frozen flow carries no knowledge of the kit update, and the clock tree, repair and hold cells are chosen from the whole installed library. Every macro input has its own buffer beside the pin, which removed the antenna fault and the diode stacks that broke the slew limit. The routing stage checks antennas after each repair round. The ports are placed from the committed pin order file `handoff/hough_finder.pins`. The clock forks follow the macro columns found by query, and the clock report measures the trunk's delay per millimetre. The scan-port multicycles in `func` rest on a structural check of the netlists (`scripts/scan_func_paths.py`) and on every bench run toggling `scan_in`. The SRAM model checks the banks' command stream, which catches mutants 11, 18 and 103. The specification derives the input FIFO's depth of one from the latency budget. The area read-out is in *Area from synthesis to the routed block*.
+Closed in this round: the met4 spacing fault at bank 6's `din0[29]` is gone, because each memory input buffer now sits on the site that puts its output under its pin. The placement repair bounds wire length at 400 um, and a new stage after detailed routing (`make route-repair`, `flow/route_repair.tcl`) extracts the routed block with the kit's rules, repairs slew on those parasitics, and reroutes only the nets it changed and any net that the extraction shows in pieces; it fails unless the extraction is clean. The slew misses at ss went from 92 pins to none (*Closure of the frozen block*, runs 6 and 7). The frozen flow carries no knowledge of the kit update. The area read-out of run 7 is in *Area from synthesis to the routed block*.
 
-Open on the frozen block: the 92 slew pins at ss sit on 12 long channel nets whose detailed routes detoured (an `inv_2` net of 163 um half-perimeter reached 0.79 ns). A detour repair with a slew margin above 30% did not finish (*Closure of the frozen block*, run 4). The met4 spacing fault at one memory pin comes back on every detailed-routing pass. `runs/signoff.csv` still holds the figures of `cc712e8`, so sign-off's `record` check fails until the next whole run is recorded. `make signoff` has not been run from a clean checkout since `19c1596`, and mutant 16 of the seed-2 draw survives with its argument in the record.
+Margins that the kit update will use up: clock-pin slew 26 ps at tt, hold 0.090 ns at ff, trunk 0.027 ns/mm and insertion delay 0.333 ns at ss. The trunk is slower than in run 5 (0.573 against 0.518 ns/mm), and the cause was not traced. After each detailed route of the post-route stage, two or three clock trunk and spine nets showed in pieces in the extraction, and they are routed again in the next round. Mutant 16 of the seed-2 draw survives with its argument in the record.
 
-Open on the ECO level: the kit update script, the banned-cell check, the ECO stage and `signoff/hough_finder_eco.toml` are written. The ECO replaced all 276 banned instances of the run-3 block but did not close: splitting the drive-16 clock inverters and rerouting the clock nets added about 0.5 ns of insertion delay and broke hold (*Kit update by ECO*). No ECO database has been signed off, so the hand-off views under `handoff/` are not yet built from it, and `doc/integration.rst` keeps figures of an earlier block, marked as such.
+Open on the ECO level: the ECO stage replaces every banned instance, keeps the clock inverters' wires where their access points still land on the new cells, routes the rest of the clock nets in their frozen guides, and reads the SDC again after the swap. On run 5's block its own extraction reached setup +0.056 ns and hold +0.046 ns at ff with the updated kit, but 247 slew and 6 capacitance misses were left on long nets into the memory inputs, and clock nets reopened after each detailed route (*Kit update by ECO*). No ECO database has been signed off, so the hand-off views under `handoff/` are not yet built from it, and `doc/integration.rst` keeps figures of an earlier block, marked as such.
 
 RTL freeze is declared at commit `ef7c424`. The changes since then are in the testbench, the SRAM model and the flow.
 
