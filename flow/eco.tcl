@@ -50,6 +50,149 @@ proc clock_figures {label} {
     [expr {$latest - $earliest}]]
 }
 
+# trunk and spine wires
+# while the detailed router repairs the neighbours of a routed trunk or spine
+# net, it now and then writes one of that net's segments back as a single
+# point, and the net is then open in the database itself. Those nets are
+# marked FIXED once they are whole, since the router never changes a FIXED
+# wire, and are set back to ROUTED before the final database is written.
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 {lappend ops [list path [$decoder getLayer]]}
+      1 {lappend ops [list junction [$decoder getJunctionValue]]}
+      4 {lappend ops [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]}
+      5 {lappend ops [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]}
+      6 {lappend ops [list via [$decoder getJunctionId] [$decoder getVia]]}
+      7 {lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]}
+      8 {
+        # getRect takes output arguments, which Tcl cannot pass
+        set id [$decoder getJunctionId]
+        lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+      }
+      9 {lappend ops [list iterm [$decoder getITerm]]}
+      10 {lappend ops [list bterm [$decoder getBTerm]]}
+      11 {lset ops end [linsert [lindex $ops end] end [$decoder getRule]]}
+      default {error "eco: the wire of [$net getName] holds opcode $op, which set_wire_type cannot copy"}
+    }
+  }
+  odb::dbWire_destroy $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  foreach item $ops {
+    set values [lassign $item kind]
+    switch -- $kind {
+      path - junction {
+        lassign $values start rule
+        if {$kind eq "junction"} {
+          set start [dict get $ids $start]
+        }
+        if {$rule eq ""} {
+          $encoder newPath $start $type
+        } else {
+          $encoder newPath $start $type $rule
+        }
+      }
+      point {dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]}
+      via {dict set ids [lindex $values 0] [$encoder addVia [lindex $values 1]]}
+      tech_via {dict set ids [lindex $values 0] [$encoder addTechVia [lindex $values 1]]}
+      rect {$encoder addRect {*}$values}
+      iterm {$encoder addITerm [lindex $values 0]}
+      bterm {$encoder addBTerm [lindex $values 0]}
+    }
+  }
+  $encoder end
+  $net setWireType $type
+}
+
+proc set_clock_wires {type} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [$net getWireType] ne $type} {
+      set_wire_type $net $type
+      incr count
+    }
+  }
+  return $count
+}
+
+# nets with a path of one point and no via, which is a lost segment
+proc broken_nets {} {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $decoder begin $wire
+    set points -1
+    set vias 0
+    while {1} {
+      set op [$decoder next]
+      if {$op in {0 1 2 3 12}} {
+        if {$points >= 0 && $points < 2 && $vias == 0} {
+          lappend names [$net getName]
+          break
+        }
+        if {$op == 12} {
+          break
+        }
+        set points 0
+        set vias 0
+      } elseif {$op in {4 5}} {
+        incr points
+      } elseif {$op in {6 7 8}} {
+        incr vias
+      }
+    }
+  }
+  return $names
+}
+
+# a net that lost a segment loses its wires and is routed again in its
+# guides, a fixed net that the router reports in a fault is set free to be
+# mended, and every whole trunk and spine net is then fixed
+proc route_checked {} {
+  for {set attempt 1} {1} {incr attempt} {
+    route_details
+    set broken [broken_nets]
+    set stream [open $::reports/eco_route_drc.rpt]
+    set stuck {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWireType] eq "FIXED"} {
+        lappend stuck $net
+      }
+    }
+    close $stream
+    set stuck [lsort -unique $stuck]
+    puts "eco: [llength $broken] nets with a lost segment and [llength $stuck] fixed nets in router faults: [lrange $broken 0 19]"
+    if {[llength $broken] + [llength $stuck] == 0} {
+      break
+    }
+    if {$attempt >= 3} {
+      error "eco: [llength $broken] nets lose a segment and [llength $stuck] fixed nets stay in router faults after three detailed routes"
+    }
+    foreach name $broken {
+      set net [$::block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach net $stuck {
+      set_wire_type $net ROUTED
+    }
+  }
+  puts "eco: [set_clock_wires FIXED] trunk and spine nets fixed"
+}
+
 # banned cells
 set replacements [dict create]
 set handle [open $kit_update/replacements.txt]
@@ -470,14 +613,70 @@ set_propagated_clock [all_clocks]
 puts "eco: [llength $plans] banned cells replaced in place, $kept of them with their wires and $patched access patches"
 puts "eco: [dict size $rerouted] nets to route in their frozen guides, $ndr of them with a non-default rule"
 check_placement -verbose
-route_details
+route_checked
 write_db $eco_dir/5_eco_round0.odb
+
+# repair_design leaves a net whose route runs far longer than its Steiner
+# estimate as it is, so such a net gets one buffer halfway from its driver to
+# the loads over the limit
+set splits 0
+proc split_long_nets {report} {
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set loads [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "eco: $inst_name of the slew report is not in the database"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[string match *diode* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict lappend loads [$net getName] $iterm $inst_name/$pin_name
+  }
+  dict for {name members} $loads {
+    set driver [[$::block findNet $name] getFirstOutput]
+    lassign [$driver getAvgXY] found x0 y0
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach {iterm pin} $members {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins $pin
+    }
+    set x [expr {($x0 + ([tcl::mathop::+ {*}$xs] / [llength $xs])) / 2000.0}]
+    set y [expr {($y0 + ([tcl::mathop::+ {*}$ys] / [llength $ys])) / 2000.0}]
+    incr ::splits
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_long_net_buffer_$::splits -net_name eco_long_net_$::splits
+    puts [format "eco: %s split at %.1f %.1f um for %d loads" $name $x $y [llength $pins]]
+  }
+}
 
 # repair on extracted parasitics
 # nets made by the repair have no parasitics until the next extraction
 # (EST-0027), so the repair is repeated on each routed result
 proc repair {label} {
+  # repair_design buffers a new net for its Steiner length, and chose drive-1
+  # buffers for nets that the router then led around the macros (clkbuf_1 at
+  # 0.13 pF and 2.3 ns), so drive 1 is left out while it runs
+  set weak [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
+  set_dont_use $weak
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use $weak
+  split_long_nets $::reports/eco_unrepaired_[string map {" " _} $label].rpt
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   report_corners "$label, repaired"
@@ -498,7 +697,7 @@ proc reroute_open {names} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route_details
+  route_checked
 }
 
 # antennas
@@ -518,11 +717,15 @@ proc antennas {} {
         lappend locked $inst
       }
     }
+    # the antenna repair takes a FIXED wire for one that it must build and
+    # stops with ANT-0016, so the trunk and spine nets are ROUTED meanwhile
+    set_clock_wires ROUTED
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+    set_clock_wires FIXED
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    route_details
+    route_checked
     set antennas [check_antennas -report_file $::reports/antennas_eco.txt]
   }
   if {$antennas > 0} {
@@ -574,6 +777,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
+puts "eco: [set_clock_wires ROUTED] trunk and spine nets set back to ROUTED"
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 

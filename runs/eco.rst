@@ -4,10 +4,11 @@ Kit update by ECO
 The kit update bans the library's delay cells and every drive-16 buffer and
 inverter, and raises the wire capacitance per unit length on met1 to met4
 by 10%. It is applied to the routed, frozen block by ``make kit-update`` and
-``make eco``. Every figure below comes from the frozen block of run 5 of
-*Closure of the frozen block* (flow of commit ``0415555``), which holds 304
-banned instances. Figures resting on the SRAM's typical-only view are
-estimates.
+``make eco``. The figures below come from the frozen block of run 7 of
+*Closure of the frozen block* (memory input buffers aligned under their
+pins, repeaters every 400 um at placement, and the post-route repair stage),
+which holds 266 banned instances. The clock tree options were timed on the
+run 5 block. Figures resting on the SRAM's typical-only view are estimates.
 
 Kit update
 ----------
@@ -29,7 +30,7 @@ drive-16 cell takes the allowed cell of its function with the largest drive
 from its own, the plain or the clock family, and a cell that drives nothing
 takes the one with the nearest input capacitance. A delay cell becomes the
 slowest allowed drive-1 buffer, and hold repair makes up the rest of its
-delay. The run 5 block holds these banned instances:
+delay. The run 7 block holds these banned instances:
 
 .. list-table::
    :header-rows: 1
@@ -43,23 +44,23 @@ delay. The run 5 block holds these banned instances:
      - clock trunk, spine, feeds and taps
      - ``inv_12``
    * - ``buf_16``
-     - 104
-     - repair buffers
+     - 79
+     - repair and long-wire buffers
      - ``buf_12``
    * - ``clkbuf_16``
-     - 57
-     - placement buffers
+     - 39
+     - placement and repair buffers
      - ``buf_12``
    * - ``bufinv_16``
      - 4
      - dummy clock loads (``clkload*``)
      - ``clkinv_2``
    * - ``dlygate4sd3_1``
-     - 41
+     - 42
      - hold buffers
      - ``buf_1``
    * - ``dlymetal6s2s_1``
-     - 3
+     - 7
      - repair buffers
      - ``buf_1``
    * - ``clkdlybuf4s18_1``
@@ -90,22 +91,28 @@ in. The stage proceeds as follows:
    detail inside their frozen route guides, before any signal net is
    changed, so the clock trunk and spine nets keep their ``clock_trunk``
    rule and their length. No global route runs in this step.
-4. The SDC is read again, because its port budgets refer to a register
+4. After every detailed route, a net with a path of a single point and no
+   via has lost a segment. It loses its wires and is routed again, up to
+   three times. Every trunk and spine net (the nets with a non-default
+   rule) is then marked ``FIXED``, so that later routes leave it alone.
+5. The SDC is read again, because its port budgets refer to a register
    clock pin near the mean clock arrival, which it can find only once every
    clock cell has a timing view.
-5. Up to ``ECO_REPAIR_ROUNDS`` (4) times, the routed database is extracted
-   and checked for open nets, and design repair (20% slew and capacitance
-   margin), setup repair (0.05 ns margin) and hold repair (0.05 ns margin)
-   run on the extracted parasitics. Cells that kept their master and place
-   are locked while the legalizer runs, and the nets of new, resized or
-   moved cells are routed again through an incremental global route. Open
-   nets lose their wires only after that global route and are routed again
-   in their frozen guides. Antenna repair and detailed routing then repeat
-   up to three times. The loop ends when the extraction shows no violation
-   and no open net.
-6. The database is extracted up to twice more for open nets, which are
-   routed again in their guides, and the block is filled and written.
-7. The final database is extracted. The stage fails when any slew,
+6. Up to ``ECO_REPAIR_ROUNDS`` (4) times, the routed database is extracted
+   and checked for open nets. Design repair (20% slew and capacitance
+   margin, no drive-1 buffers), one buffer halfway along each net that
+   design repair leaves over the slew limit, setup repair (0.05 ns margin)
+   and hold repair (0.05 ns margin) run on the extracted parasitics. Cells
+   that kept their master and place are locked while the legalizer runs,
+   and the nets of new, resized or moved cells are routed again through an
+   incremental global route. Open nets lose their wires only after that
+   global route and are routed again in their frozen guides. Antenna repair
+   and detailed routing then repeat up to three times. The loop ends when
+   the extraction shows no violation and no open net.
+7. The database is extracted up to twice more for open nets, which are
+   routed again in their guides. The trunk and spine nets are set back to
+   ``ROUTED``, and the block is filled and written.
+8. The final database is extracted. The stage fails when any slew,
    capacitance, setup or hold violation, open or unrouted net, router fault
    or banned instance is left, and prints the counts.
 
@@ -159,8 +166,8 @@ capacitance, and gives a slightly faster tree, so the kit update now
 chooses the largest allowed drive of the function rather than the largest
 of the own family.
 
-Only 16 of the 92 clock inverters keep their wires. The other access points
-lie on li1 fingers that ``inv_12`` does not have at that place, or would
+On the run 5 block, only 16 of the 92 clock inverters kept their wires. The other access points
+lay on li1 fingers that ``inv_12`` does not have at that place, or would
 come closer than 0.17 um to the new cell's other li1. Their nets lose their
 wires and are routed again inside the frozen guides, which hold the route
 that the frozen global route found with the ``clock_trunk`` rule. The
@@ -186,40 +193,108 @@ The stage now reads the SDC again once every banned cell is replaced. The
 same database then times at +0.129 ns of hold at ss and -0.025 ns at ff,
 and hold repair added five buffers.
 
-The detailed router moves the wires of routed neighbours, and after each
-repair round the extraction found some trunk and spine nets in two pieces,
-with one pin cut off at a via stack:
+Open trunk and spine nets
+-------------------------
+
+On the run 5 block, the extraction found two to five trunk and spine nets in
+more than one piece after every detailed route, although their cells had
+not changed:
 
 .. code-block:: text
 
    eco: 5 open nets after round 1: clock_trunk_net_2 clock_spine_net_4 clock_spine_net_5 clock_spine_net_6 clock_spine_net_7
    eco: 2 open nets after round 2: clock_trunk_net_1 clock_spine_net_8
 
-Routing them again through the incremental global route, as run 3 did,
-would expose them to congestion relief again. Such a net now loses its
-wires only after the incremental global route, keeps its frozen guides and
-rule, and is connected again by the detailed route. The five nets of round
-1 came back whole, but every later detailed route opened others (two after
-round 2, three spine nets after round 4), so the check is repeated before
-fill and the stage cannot yet promise to converge.
+The break is in the database, not only in the extraction's resistor
+network. The DEF of ``clock_spine_net_4`` after such a route holds a met4
+path of a single point where the segment up to the via at y = 828.58 um
+used to be:
+
+.. code-block:: text
+
+   NEW met4 ( 723580 811580 300 ) ( * 821100 300 )
+   NEW met4 ( 723580 821100 300 ) ( 724500 * 300 )
+   NEW met4 ( 724500 821100 300 )
+   NEW met3 ( 724500 828580 ) M3M4_PR
+
+In the frozen block the same net runs on met4 from (724500 811580) to
+(724500 828580) in one path. A scan of every net for paths with a single
+point and no via found exactly the nets that the extraction reported open,
+in each database tried: the five above after round 1 of the run 5 ECO, and
+``clock_trunk_net_2``, ``clock_spine_net_6`` and ``clock_spine_net_7`` after
+the first round of the run 7 post-route repair stage. The frozen blocks had
+none. The router rewrites these nets while it clears the spacing of
+neighbours that it reroutes, and now and then writes a segment back as a
+point.
+
+A detailed route of 93 signal nets whose wires had been removed along the
+trunk and spine, on the ECO's first routed database, shows the effect. With
+the trunk and spine wires left ``ROUTED``, the router rewrote all ten of
+them (``clock_trunk_net_1`` went from 99 paths to 163) and left five with a
+lost segment. With the ten marked ``FIXED`` beforehand, none of them changed
+and the 93 nets routed with no new router fault. The extraction reads
+``FIXED`` wires like routed ones (the same total capacitance on every net).
+
+The stage now checks every net for a lost segment after each detailed route
+and routes such a net again, and then marks the trunk and spine nets
+``FIXED``. A fixed net that the router reports in a fault is set back to
+``ROUTED`` and the route repeats, so that the router may mend it. The
+extraction's open-net check stays in place.
+
+Slew and capacitance misses
+---------------------------
+
+The run 5 ECO ended with 247 slew and 6 capacitance misses, the worst of
+them on nets that the last repair round had made:
+
+.. code-block:: text
+
+   memory_input_2/A                        0.50    2.31   -1.81 (VIOLATED)
+   wire25517/X                             0.08    0.13   -0.04 (VIOLATED)
+
+``wire25517`` and the five other worst drivers were ``clkbuf_1`` cells that
+design repair had put on long channel nets (into memory input buffers and
+the register file). It sized them for the Steiner length at placement, and
+the routes ran round the macros to 0.09 to 0.13 pF, where a drive-1 buffer
+is allowed 0.08 pF. Most of the other pins were antenna diodes on such nets
+(25 on the net into ``memory_input_116``). A net that only the next
+extraction measures can be mended only by another round, and the fourth
+round had none after it.
+
+Design repair in the stage now runs with ``buf_1`` and ``clkbuf_1`` left
+out, so that a new buffer has drive in reserve for the detour. A net that
+design repair leaves over the limit on the extracted parasitics gets one
+``buf_6`` halfway from its driver to the loads over the limit, as in the
+post-route repair stage of the frozen flow. The run 7 block also starts
+with far shorter channel nets, since its placement repeats every net at
+400 um.
 
 Results
 -------
 
-The stage was run with ``ECO_START`` set to a copy of the run 5 block, into
-``build/eco_dev2/run`` with the recipe's environment and 4 threads. The
-first detailed route (replacement in place) took 12 minutes, each later
-repair round 9 to 12 minutes, most of it in detailed routing. After a fix
-to the script the run was resumed from the intermediate database of the
-round before, so the database below comes from the stage's steps but not
-from one uninterrupted run.
+The stage was run on a copy of the run 7 block as ``make eco`` does, into
+``build/eco_dev3/run`` with 4 threads. The first attempt stopped in the
+first repair round, when the antenna repair met a fixed clock net:
 
-The frozen column is the sign-off of the run 5 block on the installed kit
-and ``make clock-report`` on its parasitics. The middle column times the
-same database with the installed cells, since the banned ones have no view
-in the updated Liberty, and the updated extraction rules, under the
-``func`` SDC with 5% OCV. The ECO column is the stage's own final
-extraction with the updated kit under the flow's SDC. Insertion delay and
+.. code-block:: text
+
+   [ERROR ANT-0016] Cannot create wire for net clk.
+
+The antenna repair takes a ``FIXED`` wire for one that it must build, so the
+trunk and spine nets are now set back to ``ROUTED`` while it runs and fixed
+again before the detailed route. The stage was then started again from the
+frozen block, and in the first round its antenna repair found 13 nets over
+the ratio and put in 41 diodes without the fault. Replacement and the first
+detailed route take about 8 minutes, and the first repair round about 30,
+most of it in detailed routing of the 1,028 changed nets.
+
+The frozen column times the run 7 block with the installed kit on the
+sign-off parasitics (sign-off itself gave setup +1.450 ns and hold +0.090 ns
+at ff). The middle column times the same database with the installed cells,
+since the banned ones have no view in the updated Liberty, and the updated
+extraction rules. Both use the ``func`` SDC with its 5% OCV. The ECO column
+is the stage's own extraction with the updated kit under the flow's SDC,
+after the replacement and the first detailed route. Insertion delay and
 skew are the latest and earliest register clock arrival at ss.
 
 .. list-table::
@@ -228,100 +303,79 @@ skew are the latest and earliest register clock arrival at ss.
    * - figure
      - frozen block, installed kit
      - frozen block, updated rules
-     - ECO database
+     - ECO, first detailed route
    * - setup WNS, ss
-     - +1.972 ns
-     - +1.671 ns
-     - +0.056 ns
+     - +1.450 ns
+     - +1.294 ns
+     - +1.157 ns
    * - setup TNS
      - 0
      - 0
      - 0
    * - worst hold, ff
-     - +0.092 ns
-     - +0.096 ns
-     - +0.046 ns
+     - +0.095 ns
+     - +0.097 ns
+     - -0.019 ns (1 endpoint)
    * - worst hold, ss
-     - +0.467 ns
-     - +0.485 ns
-     - +0.342 ns
+     - +0.468 ns
+     - +0.487 ns
+     - +0.146 ns
    * - hold-buffer share
+     - 0.08% (40 buffers, 400 um2)
      - 0.08%
-     - 0.08%
-     - 0.04% (44 buffers, 171 um2)
+     - not measured
    * - clock insertion delay, ss
-     - 3.000 ns
-     - 3.107 ns
-     - 3.171 ns
+     - 3.167 ns
+     - 3.272 ns
+     - 2.997 ns
    * - clock skew, ss
-     - 0.359 ns
-     - 0.367 ns
-     - 0.371 ns
+     - 0.438 ns
+     - 0.443 ns
+     - 0.337 ns
    * - clock-pin slew, tt
-     - 115.3 ps
+     - 123.9 ps
      - not measured
      - not measured
-   * - pins over the slew limit
-     - 92 (ss)
-     - 192
-     - 247
+   * - pins over the slew limit, ss
+     - 0
+     - 1
+     - 22
    * - capacitance misses
      - 0
      - 0
-     - 6
-   * - instances added, removed
-     -
-     -
-     - 291 (108 diodes), 0
-   * - instances resized, moved
-     -
-     -
-     - 718 (304 banned), 0
-   * - nets rerouted
-     -
-     -
-     - 2,801, of which 123 ``clock_*``
-   * - open or unrouted nets
+     - 0
+   * - open nets
      - 0
      - 0
      - 0
    * - banned instances
-     - 304
-     - 304
+     - 266
+     - 266
      - 0
 
-The ECO database fails the stage's final check:
+Of the 266 banned cells, 19 kept their wires (4 access patches), and 361
+nets were routed again in their guides, 10 of them trunk and spine nets.
+No net lost a segment in that route, and the extraction found no open net.
+The first repair round split two nets that design repair had left over the
+limit and changed 414 cells:
 
 .. code-block:: text
 
-   eco extracted slow: setup wns 0.056 tns 0.000, hold wns 0.342 tns 0.000
-   eco extracted: clk insertion 3.171 ns, earliest 2.800 ns, skew 0.371 ns
-   eco extracted: 247 slew, 6 capacitance, 0 setup and 0 hold violations
-   eco: 0 open and 0 unrouted nets, 4 router faults, 0 banned instances
-
-The slew and capacitance misses sit on the nets of repair buffers that feed
-memory inputs and carry antenna diodes. In the first complete run the
-antenna repair ran after the last repair round and put twelve diodes on
-one such net (``wire25509/X`` at 3.1 ns and 0.17 pF, 306 pins over). It now
-runs inside every repair round, and one more round on that database
-brought the misses to 247, worst 2.31 ns at ``memory_input_2/A``. The
-repair buffers are sized on placement estimates for nets that only the next
-extraction measures, so each round leaves new misses on the long nets to
-the memory inputs. The three spine nets routed again before fill moved the
-clock insertion delay from 3.066 to 3.171 ns. The router faults are the frozen
-block's own met4 spacing fault on ``memory_input_net_354``, which every
-detailed route of the stage tries and fails to clear.
+   round 1 extracted: 22 slew, 0 capacitance, 0 setup and 1 hold violations
+   eco: u_register_file/net13914 split at 713.1 436.7 um for 1 loads
+   eco: net24342 split at 272.5 341.2 um for 1 loads
+   round 1, repaired fast: setup wns 3.971 tns 0.000, hold wns 0.056 tns 0.000
+   eco: 414 cells new, resized or moved, 1028 nets to route, 0 of them with a non-default rule
+   eco: 0 nets with a lost segment and 0 fixed nets in router faults:
 
 Not run
 -------
 
-- The stage has not ended clean on its own check in any run. The run was
-  resumed twice from intermediate databases after changes to the script
-  (the open-net handling and the antenna repair inside the rounds), so the
-  committed script has not run from start to end.
-- ``signoff run signoff/hough_finder_eco.toml`` was not run, because the
-  stage's own extracted figures are not clean. Clock-pin slew at tt,
-  port skew, DRC, LVS and the bench on the ECO netlist are therefore
-  unchecked.
-- The kept access patches (22 cells, 5 patches) are proved connected by the
-  extraction's open-net check only. No DRC deck has run on them.
+- The stage has not yet ended on its own final check on the run 7 block,
+  so the final figures, the instances added, resized and rerouted, and the
+  hold-buffer share of the ECO database are not known.
+- ``signoff run signoff/hough_finder_eco.toml`` has not been run on it.
+  Clock-pin slew at tt, port skew, DRC, LVS and the bench on the ECO
+  netlist are therefore unchecked.
+- The kept access patches are proved connected by the extraction's open-net
+  check only. No DRC deck has run on them.
