@@ -141,12 +141,17 @@ back beside the driver. The stage now gives such a net one buffer on its
 route guides, at the point off the macros about as far from the driver as
 from the loads over the limit.
 
-After every round's detailed route, the extraction showed two or three
-clock trunk and spine nets (``clock_trunk_net_2``, ``clock_spine_net_6``,
-``clock_spine_net_7``) in more than one piece, though none of them had been
-changed. The router had moved parts of them while it cleared the spacing of
-nearby nets. The next round routes such nets again, and the stage ends only
-when none is open.
+After the first round's detailed route, the extraction showed three clock
+trunk and spine nets (``clock_trunk_net_2``, ``clock_spine_net_6``,
+``clock_spine_net_7``) in more than one piece, though the stage had not
+changed them. The break is in the database: the router rewrote those nets
+while it cleared the spacing of nearby nets, and left paths of a single
+point where a met4 segment had been (found by a scan of that round's
+database for such paths, which flagged exactly these nets). The next round
+routes them again, and the stage ends only when none is open; in run 7 the
+rerouted nets kept their capacitance within 3%. The ECO stage, which meets
+the same break, now holds the trunk and spine wires FIXED around each
+detailed route (*Kit update by ECO*); the frozen flow does not yet.
 
 Results
 -------
