@@ -1,6 +1,54 @@
 Sign-off from a clean checkout
 ==============================
 
+``make signoff NUM_CORES=8`` was run on a fresh clone of commit ``6ee3f90``
+with an empty build folder and an empty home folder. It rebuilt the frozen
+block from synthesis to GDS, ran the whole of ``signoff run
+signoff/hough_finder.toml`` and the project's own checks of that level.
+The verdict came 1 h 43 min after the start and the last own check
+14 minutes later. Every sign-off
+figure equals run 7 of *Closure of the frozen block*, built stage by stage
+at the same thread count, except the RTL simulation time (3.62 s against
+3.79 s). Figures resting on the SRAM's typical-only view are estimates.
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  slack        45 of 45 items passed, 351 s
+   PASS  electrical   19 of 19 items passed, 351 s
+   PASS  drc          3 of 3 items passed, 1155 s
+   PASS  lvs          10 of 10 items passed, 667 s
+   PASS  record       18 of 18 items passed, 0 s
+
+``lock`` reads not applicable because the clone lies outside the project's
+own folder, where the locked limits are kept; the limits files themselves
+are the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - starting utilization
+     - pass, 45.05%
+   * - reset simulation, RTL and routed netlist
+     - pass, no control output unknown
+   * - scan-port check, synthesized and routed netlists
+     - pass
+   * - scan shift, all eight chains, SDF delays at ff
+     - pass, 4,374 cycles, no error
+   * - clock report on sign-off's SPEF
+     - pass, insertion 3.167 ns, skew 0.438 ns, trunk 0.573 ns/mm at ss
+   * - hold-buffer share
+     - pass, 0.08%
+
+The same call then went on to the ECO level, whose stage does not yet
+close, and was stopped in its first extraction, so ``make signoff`` has no
+exit status from this run.
+
+Commit ``19c1596``
+------------------
+
 ``make signoff NUM_CORES=6`` was run on a fresh clone of commit ``19c1596``
 with an empty build folder and an empty home folder. It synthesized,
 placed, built the clock tree, routed, streamed the GDS and ran the whole of

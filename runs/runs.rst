@@ -150,3 +150,13 @@ are estimates.
      - 0, 0 antenna nets
      - 472,429
      - *Closure of the frozen block* (run 7)
+   * - sign-off from a clean checkout
+     - ``6ee3f90``
+     - GDS, whole sign-off and own checks of the frozen level
+     - +1.450 (sign-off)
+     - 0.000
+     - +0.090 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,429
+     - *Sign-off from a clean checkout*

@@ -8,7 +8,7 @@ The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 7 of *Closur
 
 ## Targets and results
 
-The figures come from the RTL of commit `ef7c424` and the flow of commit `6ee3f90` (run 7 of *Closure of the frozen block*), built stage by stage at 8 threads and signed off with `signoff run -j 10 --record`, from which `runs/signoff.csv` is recorded. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate. The ECO level `hough_finder_eco` has no signed-off figures yet (see State).
+The figures come from one `make signoff NUM_CORES=8` on a clean checkout of commit `6ee3f90` (empty build folder and home folder), which rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder` (*Sign-off from a clean checkout*). Its figures equal those of run 7 of *Closure of the frozen block*, built stage by stage at the same thread count, from which `runs/signoff.csv` is recorded. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate. The ECO level `hough_finder_eco` has no signed-off figures yet (see State).
 
 | target | limit | measured (frozen block) | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ The figures come from the RTL of commit `ef7c424` and the flow of commit `6ee3f9
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. The frozen level `hough_finder` passes every check of its sign-off in run 7, built stage by stage, and every own script passes on it: utilization, insertion delay, skew and trunk delay, hold-buffer share, the four-state reset simulation on the RTL and the routed netlist, the scan-port check, and scan shift through all eight chains. `signoff/pending` holds no row of that level. A `make signoff` from a clean checkout of `6ee3f90` was started to repeat these figures in one call, and its result is not yet recorded here.
+Release 1.0 is not declared, because the ECO level is not signed off. The frozen level `hough_finder` is signed off: it passes every check of its sign-off, and every own script passes on it: utilization, insertion delay, skew and trunk delay, hold-buffer share, the four-state reset simulation on the RTL and the routed netlist, the scan-port check, and scan shift through all eight chains. `signoff/pending` holds no row of that level. One `make signoff` from a clean checkout of `6ee3f90` repeated every figure and gave `SIGNOFF PASS hough_finder` with every own script passing on the frozen level; the same call then went on to the ECO level, which does not close, and was stopped there.
 
 Closed in this round: the met4 spacing fault at bank 6's `din0[29]` is gone, because each memory input buffer now sits on the site that puts its output under its pin. The placement repair bounds wire length at 400 um, and a new stage after detailed routing (`make route-repair`, `flow/route_repair.tcl`) extracts the routed block with the kit's rules, repairs slew on those parasitics, and reroutes only the nets it changed and any net that the extraction shows in pieces; it fails unless the extraction is clean. The slew misses at ss went from 92 pins to none (*Closure of the frozen block*, runs 6 and 7). The frozen flow carries no knowledge of the kit update. The area read-out of run 7 is in *Area from synthesis to the routed block*.
 
