@@ -43,7 +43,7 @@ Closed in this round: the met4 spacing fault at bank 6's `din0[29]` is gone, bec
 
 Margins that the kit update will use up: clock-pin slew 26 ps at tt, hold 0.090 ns at ff, trunk 0.027 ns/mm and insertion delay 0.333 ns at ss. The trunk is slower than in run 5 (0.573 against 0.518 ns/mm), and the cause was not traced. After each detailed route of the post-route stage, two or three clock trunk and spine nets showed in pieces in the extraction, and they are routed again in the next round. Mutant 16 of the seed-2 draw survives with its argument in the record.
 
-Open on the ECO level: the ECO stage replaces every banned instance, keeps the clock inverters' wires where their access points still land on the new cells, routes the rest of the clock nets in their frozen guides, and reads the SDC again after the swap. On run 5's block its own extraction reached setup +0.056 ns and hold +0.046 ns at ff with the updated kit, but 247 slew and 6 capacitance misses were left on long nets into the memory inputs, and clock nets reopened after each detailed route (*Kit update by ECO*). No ECO database has been signed off, so the hand-off views under `handoff/` are not yet built from it, and `doc/integration.rst` keeps figures of an earlier block, marked as such.
+Open on the ECO level: the ECO stage replaces every banned instance, keeps the clock inverters' wires where their access points still land on the new cells, routes the rest of the clock nets in their frozen guides, holds the trunk and spine wires FIXED around each detailed route (the router had left them with missing met4 segments), and reads the SDC again after the swap. On run 7's block its first detailed route gave setup +1.157 ns, insertion 2.997 ns and skew 0.337 ns at ss, with 22 slew pins and one hold endpoint at -0.019 ns at ff; after the first repair round's own timing, hold at ff was +0.056 ns, but that round's detailed route did not finish in this round of work, so the stage has no final check (*Kit update by ECO*). No ECO database has been signed off, so the hand-off views under `handoff/` are not yet built from it, and `doc/integration.rst` keeps figures of an earlier block, marked as such.
 
 RTL freeze is declared at commit `ef7c424`. The changes since then are in the testbench, the SRAM model and the flow.
 
