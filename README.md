@@ -45,7 +45,7 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 
 Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `26233ab`, as of `6ee3f90` before it, gave `SIGNOFF PASS hough_finder` with every own script passing, and `signoff run --release` passes on it.
 
-The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check, so release 1.0 cannot be declared while the item stays open.
+The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d (`--only frozen`) on the frozen and ECO databases of the stage-by-stage run, it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check, so release 1.0 cannot be declared while the item stays open.
 
 Closed in this round: the ECO stage now closes on run 7's block in two repair rounds and 21 minutes. Its repair had sized the buffers that it added on nets without any wire estimate, so each round left new slew misses (22, 153 and 57 pins). The stage now gives those nets Steiner estimates with the updated layer RC, while routed nets keep their extracted parasitics. The hand-off views (LEF, Liberty at ss and ff, netlist, SPEF, SDC of each mode, pin order) are built from the ECO database, kept under `handoff/`, equal to a fresh build, and `make check-views` passes on them. `doc/integration.rst` carries the post-ECO figures.
 
@@ -61,7 +61,7 @@ The test command, which CI runs from a clean checkout:
 
     bash .ci/run
 
-It runs `signoff run signoff/hough_finder.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint, macro and supply checks, the structural check of the scan ports on the synthesized netlist, `signoff run --early` on the placed database and the floorplan check, and ends with a line of passed and failed steps. It took 20 minutes on 8 threads on commit `c67d61a`.
+It runs `signoff run signoff/hough_finder.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint, macro and supply checks, the structural check of the scan ports on the synthesized netlist, `signoff run --early` on the placed database and the floorplan check, and ends with a line of passed and failed steps. CI took 21 minutes (1,264 s) on commit `6b5b264`.
 
 Main targets: `make synth`, `make trial`, `make floorplan`, `make place`, `make cts`, `make route`, `make route-repair`, `make finish`, `make ci-flow`, `make early`, `make check-floorplan`, `make reset-sim`, `make scan-shift`, `make clock-report`, `make hold-share`, `make scan-func-paths`, `make area-readout`, `make sources`, `make kit-update`, `make eco`, `make banned-cells`, `make eco-record`, `make handoff`, `make check-views`, and `make signoff`, which rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each, the hand-off views and the project's own checks (several hours).
 
