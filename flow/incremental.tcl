@@ -2,7 +2,7 @@
 # the post-route repair of the frozen block and the kit-update ECO.
 # The calling script sets ::stage (the name in messages), ::work_dir (spef,
 # scripts and intermediate databases), ::rules_dir (extraction rules),
-# ::db_prefix, ::threads, ::reports, ::block, ::fill_masters and ::opens.
+# ::threads, ::reports, ::block, ::fill_masters and ::opens.
 
 proc report_corners {label} {
   foreach corner {slow fast} {
@@ -263,9 +263,146 @@ proc route_details {} {
   }
 }
 
-proc route {tag before} {
-  clear_changed $before
-  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_$tag.rpt
-  route_details
-  write_db $::work_dir/${::db_prefix}_$tag.odb
+
+# trunk and spine wires
+# while the detailed router repairs the neighbours of a routed trunk or spine
+# net, it now and then writes one of that net's segments back as a single
+# point, and the net is then open in the database itself. Those nets are
+# marked FIXED once they are whole, since the router never changes a FIXED
+# wire, and are set back to ROUTED before the final database is written.
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 {lappend ops [list path [$decoder getLayer]]}
+      1 {lappend ops [list junction [$decoder getJunctionValue]]}
+      4 {lappend ops [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]}
+      5 {lappend ops [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]}
+      6 {lappend ops [list via [$decoder getJunctionId] [$decoder getVia]]}
+      7 {lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]}
+      8 {
+        # getRect takes output arguments, which Tcl cannot pass
+        set id [$decoder getJunctionId]
+        lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+      }
+      9 {lappend ops [list iterm [$decoder getITerm]]}
+      10 {lappend ops [list bterm [$decoder getBTerm]]}
+      11 {lset ops end [linsert [lindex $ops end] end [$decoder getRule]]}
+      default {error "$::stage: the wire of [$net getName] holds opcode $op, which set_wire_type cannot copy"}
+    }
+  }
+  odb::dbWire_destroy $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  foreach item $ops {
+    set values [lassign $item kind]
+    switch -- $kind {
+      path - junction {
+        lassign $values start rule
+        if {$kind eq "junction"} {
+          set start [dict get $ids $start]
+        }
+        if {$rule eq ""} {
+          $encoder newPath $start $type
+        } else {
+          $encoder newPath $start $type $rule
+        }
+      }
+      point {dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]}
+      via {dict set ids [lindex $values 0] [$encoder addVia [lindex $values 1]]}
+      tech_via {dict set ids [lindex $values 0] [$encoder addTechVia [lindex $values 1]]}
+      rect {$encoder addRect {*}$values}
+      iterm {$encoder addITerm [lindex $values 0]}
+      bterm {$encoder addBTerm [lindex $values 0]}
+    }
+  }
+  $encoder end
+  $net setWireType $type
+}
+
+proc set_clock_wires {type} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [$net getWireType] ne $type} {
+      set_wire_type $net $type
+      incr count
+    }
+  }
+  return $count
+}
+
+# nets with a path of one point and no via, which is a lost segment
+proc broken_nets {} {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $decoder begin $wire
+    set points -1
+    set vias 0
+    while {1} {
+      set op [$decoder next]
+      if {$op in {0 1 2 3 12}} {
+        if {$points >= 0 && $points < 2 && $vias == 0} {
+          lappend names [$net getName]
+          break
+        }
+        if {$op == 12} {
+          break
+        }
+        set points 0
+        set vias 0
+      } elseif {$op in {4 5}} {
+        incr points
+      } elseif {$op in {6 7 8}} {
+        incr vias
+      }
+    }
+  }
+  return $names
+}
+
+# a net that lost a segment loses its wires and is routed again in its
+# guides, a fixed net that the router reports in a fault is set free to be
+# mended, and every whole trunk and spine net is then fixed
+proc route_checked {} {
+  for {set attempt 1} {1} {incr attempt} {
+    route_details
+    set broken [broken_nets]
+    set stream [open $::reports/${::stage}_route_drc.rpt]
+    set stuck {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWireType] eq "FIXED"} {
+        lappend stuck $net
+      }
+    }
+    close $stream
+    set stuck [lsort -unique $stuck]
+    puts "$::stage: [llength $broken] nets with a lost segment and [llength $stuck] fixed nets in router faults: [lrange $broken 0 19]"
+    if {[llength $broken] + [llength $stuck] == 0} {
+      break
+    }
+    if {$attempt >= 3} {
+      error "$::stage: [llength $broken] nets lose a segment and [llength $stuck] fixed nets stay in router faults after three detailed routes"
+    }
+    foreach name $broken {
+      set net [$::block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach net $stuck {
+      set_wire_type $net ROUTED
+    }
+  }
+  puts "$::stage: [set_clock_wires FIXED] trunk and spine nets fixed"
 }

@@ -5,6 +5,11 @@
 # with the kit's rules, repairs on those parasitics, legalizes only the new
 # and resized cells, and routes again only the nets that changed. It repeats
 # until the extraction shows no violation, and fails otherwise.
+# The trunk and spine nets are held FIXED around each detailed route, as in
+# the ECO stage: in run 7, while it routed their neighbours, the router
+# rewrote clock_trunk_net_1 and clock_spine_net_4 largely on met1, which
+# raised their resistance about four times and the trunk from 0.518 to
+# 0.573 ns/mm.
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 set design_input $flow_dir/5_route.odb
@@ -46,11 +51,15 @@ proc antennas_and_faults {} {
         lappend locked $inst
       }
     }
+    # the antenna repair takes a FIXED wire for one that it must build and
+    # stops with ANT-0016, so the trunk and spine nets are ROUTED meanwhile
+    set_clock_wires ROUTED
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    set_clock_wires FIXED
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    route_details
+    route_checked
     set antennas [check_antennas -report_file $::reports/antennas_route_repair.txt]
   }
   if {$antennas > 0} {
@@ -170,6 +179,15 @@ proc split_long_nets {report} {
   }
 }
 
+# Steiner estimates for the nets that the repair makes, while every routed
+# net keeps its extracted parasitics. Without a source of estimates the
+# repair sized its new buffers on a wire load model (EST-0027), and in run 7
+# each round left new slew misses behind (30, 10, 4 and 1 pins).
+estimate_parasitics -placement
+
+# the routing stage leaves the trunk and spine nets whole
+puts "$stage: [set_clock_wires FIXED] trunk and spine nets fixed"
+
 set rounds $::env(ROUTE_REPAIR_ROUNDS)
 set database $design_input
 for {set round 1} {1} {incr round} {
@@ -200,7 +218,9 @@ for {set round 1} {1} {incr round} {
     repair_timing -hold -hold_margin 0.02
   }
   legalize [lindex $before 0]
-  route round$round $before
+  clear_changed $before
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_round$round.rpt
+  route_checked
   antennas_and_faults
   set database $work_dir/${db_prefix}_round$round.odb
   write_db $database
@@ -208,4 +228,5 @@ for {set round 1} {1} {incr round} {
 
 # the database is written from a session that ran no extraction, so it keeps
 # the router's patches
+puts "$stage: [set_clock_wires ROUTED] trunk and spine nets set back to ROUTED"
 write_db $flow_dir/5_2_repair.odb
