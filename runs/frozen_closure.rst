@@ -151,7 +151,8 @@ database for such paths, which flagged exactly these nets). The next round
 routes them again, and the stage ends only when none is open; in run 7 the
 rerouted nets kept their capacitance within 3%. The ECO stage, which meets
 the same break, now holds the trunk and spine wires FIXED around each
-detailed route (*Kit update by ECO*); the frozen flow does not yet.
+detailed route (*Kit update by ECO*), and so does the frozen flow from
+run 8 on (below).
 
 Results
 -------
@@ -247,8 +248,8 @@ The sum of their extracted resistances rose from 280 to 1,045 ohm and from
 the trunk and spine nets ``FIXED`` around each detailed route, and its
 replacement of the trunk inverters routes them again inside the frozen
 guides, which gave them back their met3 and met4 routes (0.504 ns/mm on the
-ECO database). The frozen flow's post-route stage is left as it is,
-because the frozen block is signed off with it. The worst setup path is
+ECO database). Run 8 (below) brings the same hold into the frozen flow's
+post-route stage. The worst setup path of run 7 is
 now a bank loop through four repeaters of the new wire length bound into
 ``din0[13]`` of bank 2 (+1.450 ns). Scan shift passed on all eight chains,
 and the reset simulation and the scan-port check on the routed netlist
@@ -270,3 +271,85 @@ eight chains with SDF delays at ff.
 The figures come from ``signoff run signoff/hough_finder.toml`` (``-j 10``
 and ``-j 12``) on the stage-by-stage builds, not from a clean checkout, and
 rest on the SRAM's typical-only model where timing passes through a macro.
+
+Run 8: trunk and spine wires held in the post-route stage
+---------------------------------------------------------
+
+Run 7 left two faults in the post-route stage that the ECO stage had
+since fixed. Its detailed router rewrote two trunk and spine nets on met1
+(above), and its repair sized the buffers that it added on a wire load
+model, since the stage read extracted parasitics for routed nets and had no
+estimate for new ones (EST-0027); its rounds left 30, 9 and 3 slew pins
+before the fourth extraction was clean. Commit ``8f0d0d1`` gives the stage
+the ECO's remedies, with the procedures now shared in
+``flow/incremental.tcl``: the trunk and spine nets (the ten nets with the
+clock's non-default rule) are ``FIXED`` from the start and after every
+detailed route, set ``ROUTED`` only while the antenna repair runs and before
+the database is written; a net that loses a segment is routed again and a
+fixed net in a router fault is set free; and ``estimate_parasitics
+-placement`` gives each net that the repair makes its Steiner estimate.
+
+Run 8 starts from run 7's routed database (``5_route.odb``, same RTL,
+synthesis, floorplan, tree and routing stage) at 8 threads. The stage's
+lines::
+
+    route_repair: 10 trunk and spine nets fixed
+    routed, extracted, round 1: 30 slew, 0 capacitance, 0 setup and 0 hold violations
+    route_repair: net15302 split at 1176.5 351.8 um for 1 loads
+    route_repair: 29 cells new, resized or moved, 61 nets to route, 0 of them with a non-default rule
+    route_repair: 0 nets with a lost segment and 0 fixed nets in router faults:
+    routed, extracted, round 2: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+    route_repair: 10 trunk and spine nets set back to ROUTED
+
+One repair round now clears the extraction, against three in run 7, with
+no EST-0027 warning in the log, and the stage with the final views took
+12.5 minutes. ``clock_trunk_net_1`` and
+``clock_spine_net_4`` keep the routes of the routing stage (met3 542 um,
+met4 134 um, 9 vias; met3 613 um, 10 vias, read from the final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7 (``6ee3f90``)
+     - run 8 (``8f0d0d1``)
+   * - setup slack, func, ss (sign-off)
+     - +1.450 ns
+     - +1.447 ns
+   * - hold slack, ff (sign-off)
+     - +0.090 ns
+     - +0.097 ns
+   * - clock-pin slew at tt (sign-off)
+     - 123.9 ps
+     - 123.9 ps
+   * - clk insertion delay at ss (clock report)
+     - 3.167 ns
+     - 2.962 ns
+   * - clk skew at ss (clock report)
+     - 0.438 ns
+     - 0.334 ns
+   * - trunk at ss (clock report, limit 0.6 ns/mm)
+     - 0.573 ns/mm (1.674 ns to the farthest feed)
+     - 0.512 ns/mm (1.496 ns over 2.922 mm)
+   * - post-route repair rounds
+     - 3
+     - 1
+   * - cell area (sign-off)
+     - 472,429 um2
+     - 472,438 um2
+   * - hold buffers
+     - 0.08%
+     - 0.08%
+   * - IR drop
+     - 0.28%
+     - 0.28%
+
+``signoff run signoff/hough_finder.toml -j 6`` on run 8 gave ``SIGNOFF
+PASS hough_finder: 30 passed``, with no slew pin over the limit at any
+corner, no antenna, DRC and LVS clean. The own checks passed on it: reset
+simulation, scan shift on all eight chains (708 to 709 flops each and 80)
+with SDF delays at ff, clock report, hold-buffer share and the scan-port
+check. The margins left for the kit update are now 26 ps of clock-pin slew
+at tt, 0.097 ns of hold at ff, 0.088 ns/mm on the trunk and 0.538 ns of
+insertion delay. These are stage-by-stage figures; the clean-checkout run
+that the README cites is recorded in *Sign-off from a clean checkout*.

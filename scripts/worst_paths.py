@@ -35,6 +35,7 @@ def read_paths(path):
                 if "end" not in current:
                     raise SystemExit(f"worst_paths: {path}: a slack without an endpoint")
                 current["slack"] = float(match.group(1))
+                current["text"] = match.group(1)
                 paths.append(current)
                 current = None
     if not paths:
@@ -56,7 +57,7 @@ def main():
         except OSError as error:
             raise SystemExit(f"worst_paths: {report}: {error.strerror}")
         lines += ["", f"{kind}, {corner}", f"{'slack':<8} {'startpoint':<48} endpoint"]
-        lines += [f"{path['slack']:<8.3f} {path['start']:<48} {path['end']}" for path in paths[:COUNT]]
+        lines += [f"{path['text']:<8} {path['start']:<48} {path['end']}" for path in paths[:COUNT]]
     print("\n".join(lines))
 
 
