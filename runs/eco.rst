@@ -8,7 +8,10 @@ by 10%. It is applied to the routed, frozen block by ``make kit-update`` and
 *Closure of the frozen block* (memory input buffers aligned under their
 pins, repeaters every 400 um at placement, and the post-route repair stage),
 which holds 266 banned instances. The clock tree options were timed on the
-run 5 block. Figures resting on the SRAM's typical-only view are estimates.
+run 5 block. *ECO on the run 8 block* repeats the stage on the block of run
+8, whose post-route stage holds the trunk and spine wires; that block is
+the one that ``make`` now builds. Figures resting on the SRAM's
+typical-only view are estimates.
 
 Kit update
 ----------
@@ -326,10 +329,11 @@ stage now does so before its first repair round. Routed nets keep their
 extracted parasitics, and only the nets that the repair makes or changes
 are estimated on their Steiner trees with the updated layer RC.
 
-The post-route repair stage of the frozen flow has the same weakness. Its
+The post-route repair stage of the frozen flow had the same weakness. Its
 run 7 log holds the same warning in three rounds, with 30, 9 and 3 slew
-pins before the fourth extraction came out clean. It is left as it is,
-because the frozen block is signed off with it.
+pins before the fourth extraction came out clean. From run 8 on it runs
+``estimate_parasitics -placement`` before its first round too, and needs
+one round (*Closure of the frozen block*, run 8).
 
 Results
 -------
@@ -451,6 +455,119 @@ including the antenna diodes, no moved cell beyond the resized ones, and
 ``dlygate4sd3_1`` hold buffers became ``buf_1``. The clock tree is faster
 than the frozen one because ``inv_12`` has less input capacitance than
 ``clkinv_16``, and clock-pin slew rose by 8 ps, within the 150 ps limit.
+
+ECO on the run 8 block
+----------------------
+
+Run 8 of *Closure of the frozen block* (commit ``8f0d0d1``) keeps the trunk
+and spine nets of the routing stage, so the frozen block starts with a
+faster trunk (0.512 ns/mm against 0.573) and one post-route repair round.
+The stage was run on it unchanged, as ``make eco`` does, into
+``build/r8_eco`` with 8 threads (1,315 s with the GDS):
+
+.. code-block:: text
+
+   eco: 266 banned cells replaced in place, 19 of them with their wires and 4 access patches
+   eco: 361 nets to route in their frozen guides, 10 of them with a non-default rule
+   round 1 extracted: 23 slew, 0 capacitance, 0 setup and 1 hold violations
+   [INFO RSZ-0039] Resized 40 instances.
+   [INFO RSZ-0038] Inserted 13 buffers in 25 nets.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 59 cells new, resized or moved, 128 nets to route, 0 of them with a non-default rule
+   [INFO ANT-0002] Found 3 net violations.
+   round 2 extracted: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+   eco: 0 open and 0 unrouted nets, 0 router faults, 0 banned instances
+
+``signoff run signoff/hough_finder_eco.toml -j 6`` on it gave ``SIGNOFF OPEN
+hough_finder_eco (not signed off): 31 passed; open: frozen``, the open item
+being the same ``logic`` item as above; every own script passed on it
+(reset simulation, scan shift on all eight chains, scan-port check, clock
+report, hold-buffer share, banned cells, ``make eco-record`` and ``make
+check-views`` against views rebuilt from it). The frozen column is
+sign-off's and the clock report's on run 8; the middle column times run 8
+with the installed cells and the updated extraction rules in OpenSTA, with
+insertion delay and skew read as the latest and earliest register clock
+arrival; the ECO column is sign-off's and the clock report's on the ECO
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8 block, installed kit
+     - run 8 block, updated rules
+     - ECO database
+   * - setup WNS, ss
+     - +1.447 ns
+     - +1.289 ns
+     - +1.161 ns
+   * - setup TNS
+     - 0
+     - 0
+     - 0
+   * - worst hold, ff
+     - +0.097 ns
+     - +0.101 ns
+     - +0.076 ns
+   * - worst hold, ss
+     - +0.468 ns
+     - +0.487 ns
+     - +0.457 ns
+   * - hold-buffer share
+     - 0.08% (40 buffers, 400 um2)
+     - 0.08%
+     - 0.04% (44 buffers, 165 um2)
+   * - clock insertion delay, ss
+     - 2.962 ns
+     - 3.055 ns
+     - 3.001 ns
+   * - clock skew, ss
+     - 0.334 ns
+     - 0.332 ns
+     - 0.342 ns
+   * - clock trunk, ss
+     - 0.512 ns/mm
+     - not measured
+     - 0.504 ns/mm
+   * - clock-pin slew, tt
+     - 123.9 ps
+     - not measured
+     - 131.9 ps
+   * - pins over the slew limit, ss
+     - 0
+     - 1
+     - 0
+   * - capacitance misses
+     - 0
+     - 0
+     - 0
+   * - cells added, removed
+     - 0, 0
+     - 0, 0
+     - 19, 0
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0
+     - 306, 266
+   * - nets rerouted
+     - 0
+     - 0
+     - 916
+   * - banned instances
+     - 266
+     - 266
+     - 0
+
+The ECO's figures are within a few picoseconds of those on run 7's block:
+the trunk and spine nets that run 7 had on met1 were rerouted there by the
+ECO anyway, so both ECO databases end with the same trunk. What run 8
+changes is the frozen level's own margin: its trunk is 0.088 ns/mm under
+the limit rather than 0.027, and its insertion delay 0.538 ns under rather
+than 0.333. Sign-off counts 325 cells added, removed or resized (goal at
+most 1,850); ``make eco-record`` counts 306 resized, 38 added with the
+antenna diodes, none removed or moved beyond those, 19 new nets and 911
+nets whose wires differ. The worst paths of the clean-checkout run are in
+``runs/eco_worst_paths.txt``.
 
 Frozen logic check
 ------------------
