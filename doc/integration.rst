@@ -147,8 +147,8 @@ registers' clock pins, for a rising edge:
      - ss (ns)
      - ff (ns)
    * - ``clk``
-     - 2.401 to 2.721
-     - 0.880 to 0.999
+     - 2.396 to 2.721
+     - 0.878 to 0.998
    * - ``reg_clk``
      - 0.622 to 0.652
      - 0.234 to 0.248
@@ -297,11 +297,10 @@ any port arc whose path passes through a memory. Timing through a memory
 carries a 10% derate at both corners.
 
 The figures in these notes come from ``make handoff`` and ``make
-check-views`` on the post-ECO block of run 7 (the ECO stage at commit
-``0616700`` on the frozen block of commit ``6ee3f90``), built stage by
-stage, and from the sign-off of that block. The ``make signoff`` of a
-clean checkout of commit ``26233ab`` rebuilt the same block and views with
-the same figures.
+check-views`` on the post-ECO block of run 8 (the ECO stage on the frozen
+block of commit ``8f0d0d1``), built stage by stage, and from the sign-off
+of that block. The ``make signoff`` of a clean checkout of commit
+``99ef595`` rebuilt the same block and views with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +310,14 @@ the same figures.
      - ss
      - ff
    * - ``clk`` insertion delay, rising (ns)
-     - 2.401 to 2.721
-     - 0.880 to 0.999
+     - 2.396 to 2.721
+     - 0.878 to 0.998
    * - arcs compared with the block timed alone
      - 488, largest difference 0.0 ps
      - 488, largest difference 0.0 ps
    * - ``seg_valid`` setup in the view (ns)
-     - 0.184
-     - -0.064
+     - 0.189
+     - -0.062
    * - ``cand_valid`` arrival at the scratch top's capture flip-flop (ns)
-     - 5.119
-     - 1.771
+     - 5.120
+     - 1.772

@@ -1,6 +1,100 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``99ef595``
+------------------
+
+``make signoff NUM_CORES=8`` was run on a fresh clone of commit ``99ef595``
+(the frozen flow of run 8, whose post-route stage holds the trunk and spine
+wires) with an empty build folder and an empty home folder. In one call it
+rebuilt the frozen block from synthesis to GDS, signed it off and ran the
+frozen level's own checks, wrote the updated kit, ran the ECO stage on the
+rebuilt block, built the hand-off views, signed off the ECO level and ran
+its own checks. It ended with exit status 0 after 3 h 14 min, with a peak memory of 9.4 GB; it ran beside a local CI run for its first hour and beside the record and release runs below for its last, which is why it took longer than the 2 h 31 min of commit ``26233ab``. Figures resting on the SRAM's typical-only
+view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 30 min
+   * - frozen level's verdict
+     - 1 h 54 min
+   * - frozen level's own checks
+     - 2 h 11 min
+   * - ECO database and GDS
+     - 2 h 33 min
+   * - hand-off views
+     - 2 h 39 min
+   * - ECO level's verdict
+     - 2 h 58 min
+   * - ECO level's own checks
+     - 3 h 14 min
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+
+The routed and final frozen databases are byte for byte the ones of the
+stage-by-stage run 8 (the same md5 sums), and every sign-off figure of the
+frozen level equals that run's, except the RTL simulation time. The ECO database is likewise the one of the stage-by-stage ECO on the run 8
+block (*Kit update by ECO*), and its figures equal that run's, except the
+RTL simulation time. The open item of the ECO level is the ``logic`` item
+of ``frozen``, which stands in ``signoff/pending`` with a 'tool:' reason
+(see *Kit update by ECO*, Frozen logic check). The lock check judged
+nothing in the clone (not applicable, as in the earlier clean runs);
+``signoff lock`` in the working checkout gave ``LOCK PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - frozen level
+     - ECO level
+   * - starting utilization
+     - pass, 45.05%
+     - not run (same floorplan)
+   * - reset simulation
+     - pass on the RTL and the routed netlist
+     - pass on the routed netlist
+   * - scan-port check
+     - pass on the synthesized and routed netlists
+     - pass on the routed netlist
+   * - scan shift, all eight chains, SDF delays at ff
+     - pass
+     - pass
+   * - clock report at ss
+     - pass, insertion 2.962 ns, skew 0.334 ns, trunk 0.512 ns/mm
+     - pass, insertion 3.001 ns, skew 0.342 ns, trunk 0.504 ns/mm
+   * - hold-buffer share
+     - pass, 0.08%
+     - pass, 0.04%
+   * - banned instances
+     - not applicable
+     - pass, 0 of 22 banned masters
+   * - ECO record and cell functions
+     - not applicable
+     - pass, 38 cells added, 306 resized, none removed or changed in
+       function
+   * - hand-off views against the layout
+     - not applicable
+     - pass
+
+``runs/signoff.csv`` was then written by ``signoff run --record`` on the
+stage-by-stage databases of both levels, which equal the clean run's, and
+``signoff run --release`` was run on them against that record. The frozen
+level gave ``SIGNOFF PASS hough_finder: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``. The ECO level gave ``SIGNOFF FAIL
+hough_finder_eco (not signed off): 31 passed; failed: frozen; not
+applicable: levels, faults``, since a release accepts no pending row, so
+release 1.0 was not declared on this commit either.
+
+Commit ``26233ab``
+------------------
+
 ``make signoff NUM_CORES=8`` was run on a fresh clone of commit ``26233ab``
 with an empty build folder and an empty home folder. In one call it
 rebuilt the frozen block from synthesis to GDS, signed it off and ran the

@@ -200,3 +200,33 @@ are estimates.
      - 0, 0 antenna nets
      - 472,429 / 470,364
      - *Sign-off from a clean checkout*
+   * - run 8: trunk and spine wires held in the post-route stage
+     - ``8f0d0d1``
+     - GDS from run 7's routed database, whole sign-off and own checks
+     - +1.447 (sign-off)
+     - 0.000
+     - +0.097 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,438
+     - *Closure of the frozen block* (run 8)
+   * - ECO on the run 8 block
+     - ``8f0d0d1``
+     - ECO database, whole sign-off of the ECO level, hand-off views, own checks
+     - +1.161 (sign-off)
+     - 0.000
+     - +0.076 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 470,391
+     - *Kit update by ECO* (ECO on the run 8 block)
+   * - sign-off from a clean checkout, both levels
+     - ``99ef595``
+     - GDS of both levels, whole sign-off, hand-off views and own checks
+     - +1.447 / +1.161 (sign-off)
+     - 0.000
+     - +0.097 / +0.076 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,438 / 470,391
+     - *Sign-off from a clean checkout*

@@ -4,13 +4,13 @@
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 7 of *Closure of the frozen block*, commit `6ee3f90`). It is 2,453 x 1,638 um, with four columns of two macros and the logic in the central channel.
+The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 8 of *Closure of the frozen block*, commit `8f0d0d1`). It is 2,453 x 1,638 um, with four columns of two macros and the logic in the central channel.
 
 ## Targets and results
 
 Two levels are judged by the `signoff` command. The frozen block `hough_finder` is built on the kit as installed. The ECO level `hough_finder_eco` is that block after the foundry's late kit update (no delay cell, no drive-16 buffer or inverter, 10% more wire capacitance on met1 to met4), applied by `make eco`.
 
-The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `26233ab` (empty build folder and home folder, 2 h 31 min, exit status 0). It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). The frozen figures equal those of run 7 of *Closure of the frozen block* and of the clean run of commit `6ee3f90`, and the ECO figures those of the stage-by-stage ECO of *Kit update by ECO*. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
+The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `99ef595` (empty build folder and home folder, 3 h 14 min, exit status 0). It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). The frozen figures equal those of run 8 of *Closure of the frozen block*, and the ECO figures those of the stage-by-stage ECO on the run 8 block (*Kit update by ECO*). Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
 
 | target | limit | frozen block | ECO block | source |
 |---|---|---|---|---|
@@ -22,15 +22,15 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 | equivalence, RTL match, crossings, structure | pass | pass | pass | sign-off logic group |
 | frozen layout against the signed-off block | ports, pins, pin order, outline, logic kept | not applicable | ports, pins, pin order and outline pass; logic open (tool) | sign-off frozen, `make eco-record` |
 | banned instances | none | 266 (before the update) | 0 | `make banned-cells` |
-| cells added, removed or resized by the ECO | at most 1,850 | not applicable | 322 | sign-off goals |
+| cells added, removed or resized by the ECO | at most 1,850 | not applicable | 325 | sign-off goals |
 | outline | 3,980,000 to 4,060,000 um2 | 4,017,123 um2 | same | sign-off goals |
 | starting utilization | 45% | 45.1% (51.0% after routing) | 50.9% after routing | `make check-floorplan`, sign-off |
-| setup slack, func | 0 ns | +1.450 ns (estimate) | +1.157 ns (estimate) | sign-off slack |
-| hold slack, func and shift | 0 ns | +0.090 ns at ff | +0.075 ns at ff | sign-off slack |
-| clock insertion delay | 3.5 ns | 3.167 ns at ss | 3.000 ns at ss | `make clock-report` on sign-off's SPEF |
-| clock skew | 0.6 ns | 0.438 ns at ss | 0.336 ns at ss | `make clock-report` |
-| clock trunk | 0.6 ns/mm at ss | 0.573 ns/mm | 0.504 ns/mm | `make clock-report` |
-| clock-pin slew at tt | 150 ps | 123.9 ps | 132.3 ps | sign-off clocks |
+| setup slack, func | 0 ns | +1.447 ns (estimate) | +1.161 ns (estimate) | sign-off slack |
+| hold slack, func and shift | 0 ns | +0.097 ns at ff | +0.076 ns at ff | sign-off slack |
+| clock insertion delay | 3.5 ns | 2.962 ns at ss | 3.001 ns at ss | `make clock-report` on sign-off's SPEF |
+| clock skew | 0.6 ns | 0.334 ns at ss | 0.342 ns at ss | `make clock-report` |
+| clock trunk | 0.6 ns/mm at ss | 0.512 ns/mm | 0.504 ns/mm | `make clock-report` |
+| clock-pin slew at tt | 150 ps | 123.9 ps | 131.9 ps | sign-off clocks |
 | maximum slew | 0.5 ns | no pin over at any corner | no pin over | sign-off electrical |
 | hold buffers | under 8% of cell area | 0.08% | 0.04% | `make hold-share` |
 | static IR drop | 2% per rail | 0.28% | 0.28% | sign-off ir |
@@ -43,13 +43,13 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 
 ## State
 
-Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `26233ab`, as of `6ee3f90` before it, gave `SIGNOFF PASS hough_finder` with every own script passing, and `signoff run --release` passes on it.
+Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `99ef595` gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `26233ab` and `6ee3f90` did on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which have the same md5 sums as the clean run's, after `--record` had written `runs/signoff.csv` from them).
 
 The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d (`--only frozen`) on the frozen and ECO databases of the stage-by-stage run, it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check, so release 1.0 cannot be declared while the item stays open.
 
-Closed in this round: the ECO stage now closes on run 7's block in two repair rounds and 21 minutes. Its repair had sized the buffers that it added on nets without any wire estimate, so each round left new slew misses (22, 153 and 57 pins). The stage now gives those nets Steiner estimates with the updated layer RC, while routed nets keep their extracted parasitics. The hand-off views (LEF, Liberty at ss and ff, netlist, SPEF, SDC of each mode, pin order) are built from the ECO database, kept under `handoff/`, equal to a fresh build, and `make check-views` passes on them. `doc/integration.rst` carries the post-ECO figures.
+Closed in this round: the frozen flow's post-route repair stage now holds the clock trunk and spine nets FIXED around each detailed route and gives the nets that its repair makes Steiner estimates, as the ECO stage already did. On run 7 its router had rewritten two trunk and spine nets largely on met1, and its repair had sized new buffers without wire estimates, which took three rounds. Run 8 keeps the routing stage's trunk and needs one round: trunk 0.512 ns/mm against 0.573, insertion delay 2.962 ns against 3.167, skew 0.334 ns against 0.438, and hold at ff +0.097 ns against +0.090. The ECO on the run 8 block closes as before, and the hand-off Liberty views were rebuilt from it (arcs moved by about 1 ps). The worst-path excerpts are now written by `scripts/worst_paths.py` from sign-off's reports.
 
-Margins left after the ECO: hold 0.075 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.5 ns at ss. The frozen trunk (0.573 ns/mm) is slower than run 5's because the detailed router of the post-route stage rewrote two trunk and spine nets largely on met1, which quadrupled their resistance; the ECO's reroute of those nets in their frozen guides brought them back to met3 and met4. Mutant 16 of the seed-2 draw survives with its argument in the record. The post-route repair stage of the frozen flow routes a broken trunk or spine net again rather than holding it fixed, as the ECO stage does, and it sizes the buffers that it adds without wire estimates, which cost it two extra rounds on run 7. Both are left as they are, because the frozen block is signed off with that stage.
+Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw survives with its argument in the record. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
 
 RTL freeze is declared at commit `ef7c424`. The changes since then are in the testbench, the SRAM model and the flow.
 
