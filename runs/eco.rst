@@ -587,7 +587,10 @@ of the configuration in which the three corners take the installed Liberty,
 on the same two databases, the check passes all five items (ports, pins,
 pin order, outline and logic). This is a limit of the check for an ECO that
 removes cells from the library, and it stands as a pending row with a
-'tool:' reason. ``make eco-record`` stands in for it: it reads the
+'tool:' reason. The item was run again with signoff 1.6d
+(``--only frozen -j 4``, 70 s) from commit ``e9da7e9`` on the frozen and ECO
+databases of run 8, and it reported the same 5,309 registers and passed the
+other four items. ``make eco-record`` stands in for it: it reads the
 installed ss Liberty, which still holds the banned cells, and fails unless
 every added or removed cell is a buffer or a diode and every resized cell
 keeps its output function. It passed on the ECO database and failed, as it
