@@ -590,10 +590,12 @@ removes cells from the library, and it stands as a pending row with a
 'tool:' reason. The item was run again with signoff 1.6d
 (``--only frozen -j 4``, 70 s) from commit ``e9da7e9`` on the frozen and ECO
 databases of run 8, and it reported the same 5,309 registers and passed the
-other four items. ``make eco-record`` stands in for it: it reads the
-installed ss Liberty, which still holds the banned cells, and fails unless
-every added or removed cell is a buffer or a diode and every resized cell
-keeps its output function. It passed on the ECO database and failed, as it
+other four items. A third run, with the same signoff 1.6d from commit
+``e6b6a9f`` on the same databases (``--only frozen -j 4``, 76 s), gave the
+same line and the same four passed items. ``make eco-record`` stands in
+for it: it reads the installed ss Liberty, which still holds the banned
+cells, and fails unless every added or removed cell is a buffer or a diode
+and every resized cell keeps its output function. It passed on the ECO database and failed, as it
 should, on a copy in which one ``and2_1`` had been swapped for ``or2_1``:
 
 .. code-block:: text
