@@ -28,7 +28,8 @@ with a fresh build. The views are used unchanged.
    * - ``hough_finder.gds``
      - the layout, with the SRAM and cell layouts merged in
    * - ``hough_finder.lef``
-     - abstract with pins, supply pins and obstructions
+     - abstract with pins and their antenna figures, supply pins and
+       obstructions
    * - ``hough_finder_ss_100C_1v60.lib``
      - timing model at ss, 1.60 V, 100 C
    * - ``hough_finder_ff_n40C_1v95.lib``
@@ -44,8 +45,9 @@ with a fresh build. The views are used unchanged.
 
 The Liberty files are written by ``write_timing_model`` in one OpenROAD
 session per corner, with the installed cell Liberty (the post-ECO block uses
-no banned cell, and the update leaves the other cells' tables as they are), from the functional constraints without the driving cell
-on ``clk`` and ``reg_clk``, with the corner's SPEF and without derates. Each
+no banned cell, and the update leaves the other cells' tables as they are),
+from the functional constraints without the driving cell on ``clk`` and
+``reg_clk``, with the corner's SPEF and without derates. Each
 input carries setup and hold checks against its clock pin, each output a
 clock-to-output table over load, and ``clk`` and ``reg_clk`` carry the
 block's own insertion delay as minimum and maximum clock tree path arcs. The
@@ -61,6 +63,24 @@ The SDC files are the block's constraints with every sourced file written in
 line. The budgets in them count from the register nearest the block's mean
 clock arrival at both corners, which is named as a ``-reference_pin``, so
 they are read with the block's netlist, not with the Liberty model.
+
+Each signal pin of the LEF carries the antenna figures of its net inside the
+block. Every port net runs between the pin and one port buffer, with no
+diode. An input gives the gate area of that buffer (``ANTENNAGATEAREA``) and
+an output the diffusion area of its driver (``ANTENNADIFFAREA``). Every pin
+also gives the metal area, side-wall area and cut area of the net's own
+routing on each layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALMETALSIDEAREA`` and ``ANTENNAPARTIALCUTAREA``). These sum the
+whole port net on each layer, which bounds the part joined to the pin when
+that layer is etched.
+
+The installed OpenROAD antenna checker reads a block pin's gate and
+diffusion areas but not its partial figures. A trial with 100 um2 of met2
+side-wall area added to one pin left that pin's ratio unchanged. The block's
+own wire takes up to 45.2% of the side-area ratio of ``reg_clk`` (on met3)
+and up to 21.9% on every other input, so the chip's antenna repair must keep
+that margin on nets into the block (``repair_antennas -ratio_margin 50``), or
+the chip places a diode next to each input pin.
 
 ``make check-views`` compares the kept views with the layout:
 
@@ -85,6 +105,17 @@ they are read with the block's netlist, not with the Liberty model.
        that instantiates the block between two flip-flops links and times a
        path into ``seg_valid`` and out of ``cand_valid`` at both corners,
        with the Liberty setup value as the required time.
+   * - antenna
+     - every antenna figure of every LEF pin agrees within 0.0001 um2 with
+       the cell pins and routing of its net in the DEF, every input has a
+       gate area and every output a driver diffusion area. The check also
+       prints the largest share of an input's side-area ratio that the
+       block's own wire takes.
+   * - antenna_top
+     - a scratch top that places the block reaches each input by a straight
+       wire on the pin's layer. ``check_antennas`` finds no violation at half
+       the length that the pin's gate area allows, and flags every input net
+       at twice that length.
 
 Floorplan and pins
 ==================

@@ -39,9 +39,10 @@ $(HANDOFF)/hough_finder.pins: $(HANDOFF_COMMITTED)/hough_finder.pins
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/hough_finder.lef: $(HANDOFF_SOURCE)/6_final.odb scripts/handoff_views.tcl
+$(HANDOFF)/hough_finder.lef: $(HANDOFF_SOURCE)/6_final.odb scripts/handoff_views.tcl scripts/lef_antenna.tcl
 	mkdir -p $(@D)/logs
 	HANDOFF_VIEW=lef HANDOFF_OBS_LAYERS="li1 met1 met2 met3 met4" \
+	  HANDOFF_TECH_LEF=$(TECH_LEF) HANDOFF_CELL_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  $(HANDOFF_OPENROAD) -log $(@D)/logs/lef.log scripts/handoff_views.tcl
 
 $(HANDOFF)/hough_finder_%.spef: $(HANDOFF_SOURCE)/6_final.odb scripts/handoff_views.tcl
@@ -95,5 +96,9 @@ check-views: $(HANDOFF_SPEF) $(HANDOFF)/hough_finder_views.sdc
 	grep '^FAIL\|^arcs\|^check_views' $(CHECK_VIEWS_DIR)/arcs_$(corner).log;) \
 	CHECK_VIEW=top $(CHECK_VIEWS_OPENROAD) scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/top.log 2>&1 || status=1; \
 	grep '^FAIL\|^top\|^check_views' $(CHECK_VIEWS_DIR)/top.log; \
+	for view in antenna antenna_top; do \
+	  CHECK_VIEW=$$view $(CHECK_VIEWS_OPENROAD) scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/$$view.log 2>&1 || status=1; \
+	  grep '^FAIL\|^antenna\|^check_views\|^Error' $(CHECK_VIEWS_DIR)/$$view.log; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"

@@ -647,6 +647,51 @@ moved 10 um along the west edge, a ss Liberty with one hold arc of
    FAIL: the met3 obstruction covers pin seg_valid
    FAIL: ss_100C_1v60 cand_ready hold_rising rise against clk: Liberty 1.0844 ns, block 1.0744 ns
 
+Antenna figures of the LEF
+--------------------------
+
+``write_abstract_lef`` gives the block's pins no antenna figure, so a chip
+that routes a long wire into an input would see no gate behind the pin and
+its antenna check would pass the net whatever its length. The LEF view now
+adds to each signal pin the gate area of the port buffer behind an input,
+the diffusion area of the driver behind an output, and the metal, side-wall
+and cut areas of the port net's own routing on each layer, read from the
+cells' LEF and the routed database. ``make check-views`` has two more
+checks: ``antenna`` compares every figure with the DEF, and ``antenna_top``
+places the block in a scratch top and reaches each input by a straight wire
+on its pin's layer. On the post-ECO block of run 8 (views rebuilt into
+``build/r8_handoff``, 6 min at 8 threads, both Liberty files equal to the
+kept ones):
+
+.. code-block:: text
+
+   antenna: 1471 figures compared
+   antenna: the block's own wire takes at most 45.2% of an input's side-area ratio (reg_clk on met3)
+   check_views antenna: PASS
+   antenna_top: 90 inputs, wires at 0.5 times the allowed length, 0 net violations
+   antenna_top: 90 inputs, wires at 2.0 times the allowed length, 90 net violations
+   check_views antenna_top: PASS
+
+Both failed on the LEF kept before this change, which has no antenna
+figure (``antenna`` stops with "the LEF gives no antenna figure for
+hough_finder", ``antenna_top`` reports each of the 90 inputs). ``antenna``
+failed on a copy with one gate area changed, and ``antenna_top`` on a copy
+whose gate areas stand under ``ANTENNAMODEL OXIDE2``, a model that no layer
+rule of the kit uses:
+
+.. code-block:: text
+
+   FAIL: seg_data[5]: ANTENNAGATEAREA 0.1590 in the LEF, 0.1965 on the block
+   FAIL: 0 of 90 inputs violate at twice the length that their gate area allows
+
+The installed ``check_antennas`` does not read a block pin's partial
+figures: with 100 um2 of met2 side-wall area added to ``reg_addr[0]``, the
+pin's ratio at the end of a 300 um met2 wire stayed at 848.39. The port
+net's own wire takes 45.2% of the side-area ratio of ``reg_clk`` (its clock
+route on met3 and met4) and at most 21.9% on the other inputs, so the
+integration notes ask the chip for a ratio margin of 50% on nets into the
+block, or a diode at each input pin. The block itself is unchanged.
+
 Not run
 -------
 

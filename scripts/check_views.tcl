@@ -483,6 +483,185 @@ switch $check {
     }
   }
 
+  antenna {
+    source [file join [file dirname [info script]] lef_antenna.tcl]
+    set layers [lef_layers $platform_dir/lef/sky130_fd_sc_hd.tlef]
+    set cells [lef_pin_antenna [concat $platform_dir/lef/sky130_fd_sc_hd_merged.lef $::env(ADDITIONAL_LEFS)]]
+    set view [lef_pin_antenna [list $::env(CHECK_LEF)]]
+    if {![dict exists $view hough_finder]} {
+      error "the LEF gives no antenna figure for hough_finder"
+    }
+    set view [dict get $view hough_finder]
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # every figure of the LEF against the routed block's own cells and wires
+    set compared 0
+    set worst {0.0 "" ""}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set given [expr {[dict exists $view $name] ? [dict get $view $name] : {}}]
+      set expected [net_pin_areas $net $cells]
+      dict set expected PARTIAL [net_wire_areas $net $layers $dbu]
+      foreach key {GATE DIFF} {
+        set value [expr {[dict exists $given $key] ? [dict get $given $key] : 0.0}]
+        if {abs($value - [dict get $expected $key]) > 0.0001} {
+          fail [format "%s: ANTENNA%sAREA %.4f in the LEF, %.4f on the block" $name $key $value [dict get $expected $key]]
+        }
+        incr compared
+      }
+      set direction [$bterm getIoType]
+      if {$direction eq "INPUT" && [dict get $expected GATE] == 0} {
+        fail "$name: input with no gate on the block"
+      }
+      if {$direction eq "OUTPUT" && [dict get $expected DIFF] == 0} {
+        fail "$name: output with no driver diffusion on the block"
+      }
+      set given_partial [expr {[dict exists $given PARTIAL] ? [dict get $given PARTIAL] : {}}]
+      foreach kind {ANTENNAPARTIALMETALAREA ANTENNAPARTIALMETALSIDEAREA ANTENNAPARTIALCUTAREA} {
+        set in_lef [expr {[dict exists $given_partial $kind] ? [dict get $given_partial $kind] : {}}]
+        set on_block [expr {[dict exists $expected PARTIAL $kind] ? [dict get $expected PARTIAL $kind] : {}}]
+        foreach layer [lsort -unique [concat [dict keys $in_lef] [dict keys $on_block]]] {
+          set value [expr {[dict exists $in_lef $layer] ? [dict get $in_lef $layer] : 0.0}]
+          set measured [expr {[dict exists $on_block $layer] ? [dict get $on_block $layer] : 0.0}]
+          if {abs($value - $measured) > 0.0001} {
+            fail [format "%s: %s on %s %.4f in the LEF, %.4f on the block" $name $kind $layer $value $measured]
+          }
+          incr compared
+        }
+      }
+
+      # the share of an input's side-area ratio that its wire inside the
+      # block takes on each layer, which a chip checker that reads no
+      # partial figure leaves out
+      if {$direction eq "INPUT" && [dict get $expected GATE] > 0 && [dict exists $expected PARTIAL ANTENNAPARTIALMETALSIDEAREA]} {
+        dict for {layer side} [dict get $expected PARTIAL ANTENNAPARTIALMETALSIDEAREA] {
+          if {![dict exists $layers $layer SIDE]} {
+            continue
+          }
+          set limit [pwl_ratio [dict get $layers $layer SIDE] [dict get $expected DIFF]]
+          set share [expr {$side / [dict get $expected GATE] / $limit}]
+          if {$share > [lindex $worst 0]} {
+            set worst [list $share $name $layer]
+          }
+        }
+      }
+    }
+    puts [format "antenna: %d figures compared" $compared]
+    puts [format "antenna: the block's own wire takes at most %.1f%% of an input's side-area ratio (%s on %s)" \
+      [expr {100 * [lindex $worst 0]}] [lindex $worst 1] [lindex $worst 2]]
+    if {$compared == 0} {
+      fail "no antenna figure compared"
+    }
+  }
+
+  antenna_top {
+    # the LEF in a scratch top, each input reached by a straight wire on its
+    # pin's layer at half and at twice the length that the pin's gate area
+    # allows: the chip's antenna check must pass the first and flag every
+    # input net in the second
+    source [file join [file dirname [info script]] lef_antenna.tcl]
+    set layers [lef_layers $platform_dir/lef/sky130_fd_sc_hd.tlef]
+    set view [lef_pin_antenna [list $::env(CHECK_LEF)]]
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $::env(CHECK_LEF)
+    set db [ord::get_db]
+    set master [$db findMaster hough_finder]
+    if {$master eq "NULL"} {
+      error "the LEF has no macro hough_finder"
+    }
+    set chip [odb::dbChip_create $db [$db getTech]]
+    set block [odb::dbBlock_create $chip antenna_top]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {2000 * $dbu}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    $block setDieArea [odb::Rect x 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+    set inst [odb::dbInst_create $block $master block]
+    $inst setLocation $margin $margin
+    $inst setPlacementStatus FIRM
+
+    set inputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$mterm getName]
+      set gate [expr {[dict exists $view hough_finder $name GATE] ? [dict get $view hough_finder $name GATE] : 0.0}]
+      set diffusion [expr {[dict exists $view hough_finder $name DIFF] ? [dict get $view hough_finder $name DIFF] : 0.0}]
+      if {$gate == 0} {
+        fail "$name: the LEF gives no gate area"
+        continue
+      }
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set layer [$box getTechLayer]
+      set x [expr {$margin + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$margin + ([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] <= 0} {
+        set step {-1 0}
+      } elseif {[$box xMax] >= $width} {
+        set step {1 0}
+      } elseif {[$box yMin] <= 0} {
+        set step {0 -1}
+      } else {
+        set step {0 1}
+      }
+      set limit [pwl_ratio [dict get $layers [$layer getName] SIDE] $diffusion]
+      set thickness [dict get $layers [$layer getName] THICKNESS]
+      set allowed [expr {$limit * $gate / (2.0 * $thickness)}]
+      set net [odb::dbNet_create $block "top_$name"]
+      set iterm [$inst findITerm $name]
+      $iterm connect $net
+      dict set inputs $name [list $net $iterm $layer $x $y $step $allowed]
+    }
+
+    if {[dict size $inputs] == 0} {
+      fail "no input to reach"
+      puts "check_views $check: FAIL ($failures)"
+      exit 1
+    }
+    set results {}
+    foreach scale {0.5 2.0} {
+      dict for {name data} $inputs {
+        lassign $data net iterm layer x y step allowed
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        set length [expr {round($scale * $allowed * $dbu)}]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addITerm $iterm
+        $encoder addPoint [expr {$x + [lindex $step 0] * $length}] [expr {$y + [lindex $step 1] * $length}]
+        $encoder end
+      }
+      check_antennas
+      set violations [ant::antenna_violation_count]
+      puts [format "antenna_top: %d inputs, wires at %.1f times the allowed length, %d net violations" \
+        [dict size $inputs] $scale $violations]
+      dict set results $scale $violations
+    }
+    if {[dict get $results 0.5] != 0} {
+      fail "[dict get $results 0.5] inputs violate at half the length that their gate area allows"
+    }
+    if {[dict get $results 2.0] != [dict size $inputs]} {
+      fail "[dict get $results 2.0] of [dict size $inputs] inputs violate at twice the length that their gate area allows"
+    }
+  }
+
   default {
     error "unknown check $check"
   }

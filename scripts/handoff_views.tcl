@@ -312,6 +312,40 @@ switch $view {
     if {![regsub {  OBS\n.*?  END\n} $text $obstruction text]} {
       error "write_abstract_lef gave no OBS section"
     }
+    # antenna figures of each signal pin, so that the chip's antenna check
+    # sees the port buffer behind it
+    source [file join [file dirname [info script]] lef_antenna.tcl]
+    set layers [lef_layers $::env(HANDOFF_TECH_LEF)]
+    set cells [lef_pin_antenna $::env(HANDOFF_CELL_LEFS)]
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set lines ""
+      set wires [net_wire_areas $net $layers $dbu]
+      foreach kind {ANTENNAPARTIALMETALAREA ANTENNAPARTIALMETALSIDEAREA ANTENNAPARTIALCUTAREA} {
+        if {![dict exists $wires $kind]} {
+          continue
+        }
+        foreach layer [lsort [dict keys [dict get $wires $kind]]] {
+          append lines [format "    %s %.4f LAYER %s ;\n" $kind [dict get $wires $kind $layer] $layer]
+        }
+      }
+      dict for {key area} [net_pin_areas $net $cells] {
+        if {$area > 0} {
+          append lines [format "    ANTENNA%sAREA %.4f ;\n" $key $area]
+        }
+      }
+      set start [string first "  PIN $name\n" $text]
+      set end [string first "\n  END $name\n" $text $start]
+      if {$start < 0 || $end < 0} {
+        error "no pin $name in the abstract"
+      }
+      set text [string range $text 0 $end]$lines[string range $text [expr {$end + 1}] end]
+    }
+
     set stream [open $output/hough_finder.lef w]
     puts $stream "# $generated from the routed block"
     puts -nonewline $stream $text

@@ -47,6 +47,8 @@ Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one 
 
 The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d (`--only frozen`) on the frozen and ECO databases of run 8, three times, the last from commit `e6b6a9f`, it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check, so release 1.0 cannot be declared while the item stays open.
 
+Added after that clean run: the hand-off LEF now carries the antenna figures of each signal pin (the gate area behind an input, the driver diffusion behind an output, and the port net's own metal and cut areas on each layer), and `make check-views` compares them with the routed block and shows in a scratch top that the chip's antenna check finds the gate behind every input (*Kit update by ECO*, Antenna figures of the LEF). The installed checker ignores the partial figures, and the block's own wire takes up to 45.2% of an input's side-area ratio (`reg_clk`), so the integration notes ask the chip for a 50% ratio margin on nets into the block. The block itself is unchanged.
+
 Closed by the last flow change (commit `8f0d0d1`): the frozen flow's post-route repair stage now holds the clock trunk and spine nets FIXED around each detailed route and gives the nets that its repair makes Steiner estimates, as the ECO stage already did. On run 7 its router had rewritten two trunk and spine nets largely on met1, and its repair had sized new buffers without wire estimates, which took three rounds. Run 8 keeps the routing stage's trunk and needs one round: trunk 0.512 ns/mm against 0.573, insertion delay 2.962 ns against 3.167, skew 0.334 ns against 0.438, and hold at ff +0.097 ns against +0.090. The ECO on the run 8 block closes as before, and the hand-off Liberty views were rebuilt from it (arcs moved by about 1 ps). The worst-path excerpts are now written by `scripts/worst_paths.py` from sign-off's reports.
 
 Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw survives with its argument in the record. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
