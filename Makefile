@@ -36,8 +36,11 @@ $(KIT)/$(SRAM).lef $(KIT)/$(SRAM).lib &: $(KIT)/kit.sum
 # synthesis
 synth: $(FLOW)/results/1_synth.v
 
+# the stamp takes the sorted set of DONT_USE_CELLS, because the platform
+# appends to the exported list and a sub-make sees it twice, which ran
+# synthesis again after every sub-make
 $(FLOW)/synth.sum: $(KIT)/$(SRAM).lib FORCE
-	@$(STAMP) $@ "$(EVENT_TIMES) $(SYNTH_LIB_FILES) $(DONT_USE_CELLS)" flow/config.mk $(VERILOG_FILES) $(SYNTH_LIB_FILES)
+	@$(STAMP) $@ "$(EVENT_TIMES) $(SYNTH_LIB_FILES) $(sort $(DONT_USE_CELLS))" flow/config.mk $(VERILOG_FILES) $(SYNTH_LIB_FILES)
 
 $(FLOW)/results/1_synth.v: $(FLOW)/synth.sum
 	rm -rf $(ORFS_WORK)/*/$(PLATFORM)/$(DESIGN_NAME)/base
