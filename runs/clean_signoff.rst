@@ -1,6 +1,33 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``de5ec09``, in the clone of ``99ef595``
+-----------------------------------------------
+
+The clone of the run below was moved to commit ``de5ec09``, which adds the
+antenna figures to the hand-off LEF and two checks to ``make check-views``,
+and ``make signoff NUM_CORES=8`` was run in it with its build folder kept.
+It ended with exit status 0 after 1 h 7 min. No routed database was
+rebuilt, the hand-off views were built again, and both levels were signed
+off and checked as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+   antenna: 1471 figures compared
+   check_views antenna_top: PASS
+   check-views: PASS
+
+The kept LEF equalled the rebuilt one (``rebuilt`` passed 3 of 3). The run
+also showed a fault of the Makefile. Synthesis ran twice, once at the start
+and again inside ``make check-floorplan``, each time giving the same
+netlist, so no later stage ran again. The platform's configuration appends
+to the exported ``DONT_USE_CELLS``, so every sub-make saw the list twice and
+rewrote the synthesis stamp. Commit ``699aa99`` stamps the sorted set
+instead. In the same clone, ``make synth`` then ran synthesis once more, and
+neither a second ``make synth`` nor one from a sub-make ran it again.
+
 Commit ``99ef595``
 ------------------
 
