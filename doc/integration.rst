@@ -331,7 +331,7 @@ The figures in these notes come from ``make handoff`` and ``make
 check-views`` on the post-ECO block of run 8 (the ECO stage on the frozen
 block of commit ``8f0d0d1``), built stage by stage, and from the sign-off
 of that block. The ``make signoff`` of a clean checkout of commit
-``99ef595`` rebuilt the same block and views with the same figures.
+``699aa99`` rebuilt the same block and views with the same figures.
 
 .. list-table::
    :header-rows: 1

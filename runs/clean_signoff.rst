@@ -1,6 +1,51 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``699aa99``
+------------------
+
+``make signoff NUM_CORES=8`` was run on a fresh clone of commit ``699aa99``
+with an empty build folder and an empty home folder. It ended with exit
+status 0 after 2 h 25 min, with a peak memory of 9.4 GB, and ran beside a
+local CI run (``.ci/run`` at 6 threads, 6 passed, 17 min) for its first 17
+minutes. Synthesis ran once. The final frozen and ECO databases have the
+same md5 sums as those of run 8 and of the stage-by-stage ECO on it, the
+hand-off LEF and both Liberty files equal the kept ones, and every sign-off
+figure equals that of the run below. Figures resting on the SRAM's
+typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 2 min
+   * - frozen level's verdict
+     - 1 h 19 min
+   * - ECO database and GDS
+     - 1 h 50 min
+   * - ECO level's verdict
+     - 2 h 12 min
+   * - ECO level's own checks and view checks
+     - 2 h 25 min
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+   banned_cells: 0 instances of 22 banned masters in 338845 cells
+   eco_record: PASS
+   antenna: 1471 figures compared
+   antenna: the block's own wire takes at most 45.2% of an input's side-area ratio (reg_clk on met3)
+   check-views: PASS
+
+Every own check of both levels passed: starting utilization (45.05%), reset
+simulation on the RTL and both routed netlists, scan ports in func, scan
+shift through all eight chains, clock report, hold-buffer share, banned
+cells, the ECO record and the view checks. The open item of the ECO level
+is the ``logic`` item of ``frozen`` with its 'tool:' reason, as before.
+
 Commit ``de5ec09``, in the clone of ``99ef595``
 -----------------------------------------------
 
