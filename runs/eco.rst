@@ -592,7 +592,11 @@ removes cells from the library, and it stands as a pending row with a
 databases of run 8, and it reported the same 5,309 registers and passed the
 other four items. A third run, with the same signoff 1.6d from commit
 ``e6b6a9f`` on the same databases (``--only frozen -j 4``, 76 s), gave the
-same line and the same four passed items. ``make eco-record`` stands in
+same line and the same four passed items. A fourth run, of the whole level
+with the same signoff 1.6d from commit ``dfad58b`` (``-j 8``, 16 min; the
+run 8 frozen and ECO databases, the updated kit and the hand-off views of
+run 8), passed 31 checks and gave the same line for ``frozen``, with the
+other four items passed. ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
 cells, and fails unless every added or removed cell is a buffer or a diode
 and every resized cell keeps its output function. It passed on the ECO database and failed, as it
