@@ -113,8 +113,10 @@ port or in the command stream. After a reset the stale list reaches only
 ``running``, which ``sort_start`` clears before the first column of the next
 scan, and ``cand_data`` is loaded from ``running`` only at ``column_last`` or
 at a transfer, neither of which can come before that scan. The initial clear
-reports no column. The mutant stays a survivor with this argument, within the
-bars.
+reports no column. Sign-off's bench rules allow no reach inside ``dut``, so a
+check of the sorter's state after reset cannot stand in the bench; the ports
+and the command stream are all that the bench may read, and neither shows the
+mutant. It stays a survivor with this argument, within the bars.
 
 .. list-table::
    :header-rows: 1
