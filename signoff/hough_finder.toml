@@ -61,3 +61,8 @@ reason = "outside pins, asserted and released through three-stage synchronizers 
 what = "constant_output"
 names = ["cand_data[19]", "cand_data[20]"]
 reason = "bits 20:19 of the candidate word are zero by its format"
+
+# the kit's density deck as well: it bounds each metal's share of the die from
+# above; the block carries no metal fill of its own
+[decks]
+density = true
