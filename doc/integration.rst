@@ -319,6 +319,15 @@ chip's router reaches a pin only from outside the edge. The chip may route
 met5 over the block between the straps and nothing below met5. No halo is
 needed beyond the layers' spacing.
 
+The GDS holds filler cells but no metal fill. Its metal covers
+15.0% of the die on li1, 20.9% on met1, 10.4% on met2, 7.7% on met3, 9.7%
+on met4 and 11.7% on met5, SRAMs included, and sign-off runs the kit's
+density deck, which bounds each layer's share of the whole die from above
+(at 60%), on both levels. The deck has no minimum and no windows: any fill
+that the chip adds for a minimum density in windows goes into the merged
+GDS, since the LEF obstructs met1 to met4 over the whole outline, and must
+keep the layers' spacing to the block's shapes.
+
 Figures and estimates
 =====================
 
@@ -330,8 +339,9 @@ carries a 10% derate at both corners.
 The figures in these notes come from ``make handoff`` and ``make
 check-views`` on the post-ECO block of run 8 (the ECO stage on the frozen
 block of commit ``8f0d0d1``), built stage by stage, and from the sign-off
-of that block. The ``make signoff`` of a clean checkout of commit
-``699aa99`` rebuilt the same block and views with the same figures.
+of that block. The ``make signoff`` of clean checkouts of commits
+``699aa99`` and ``9ce37f6`` rebuilt the same block and views with the same
+figures, and the density figures come from the sign-off of the latter.
 
 .. list-table::
    :header-rows: 1

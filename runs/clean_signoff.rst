@@ -1,6 +1,109 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``9ce37f6``
+------------------
+
+Commit ``9ce37f6`` adds the kit's density deck (``[decks] density``) to the
+sign-off of both levels. Before it, a drc-only run of the ECO level with the
+deck on (a scratch copy of the configuration, ``--only drc -j 8``, 13 min 45
+s, on the run 8 ECO block) passed 3 of 3 items. ``make signoff
+NUM_CORES=8`` was then run on a fresh clone of ``9ce37f6`` with an empty
+build folder and an empty home folder. It ended with exit status 0 after
+2 h 27 min, with a peak memory of 9.4 GB. The final frozen and ECO databases
+have the same md5 sums as those of run 8 and of the ECO on it, the kept
+hand-off LEF and both Liberty files equal the rebuilt ones (``rebuilt``
+passed 3 of 3), and every other figure equals that of the run below. Figures resting
+on the SRAM's typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 5 min
+   * - frozen level's verdict
+     - 1 h 22 min
+   * - ECO database and GDS
+     - 1 h 50 min
+   * - ECO level's verdict
+     - 2 h 13 min
+   * - ECO level's own checks and view checks
+     - 2 h 27 min
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 968 s
+           note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1032 s
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+   banned_cells: 0 instances of 22 banned masters in 338845 cells
+   eco_record: PASS
+   check-views: PASS
+
+The density deck's log gives each layer's clear share of the die; the deck
+flags a layer whose clear share falls under 40%, that is whose metal covers
+over 60% of the die. The GDS holds no fill shapes on any of the deck's fill
+layers, so the figures are the routed metal, the cells' and the SRAMs':
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - metal share, frozen block
+     - metal share, ECO block
+   * - li1
+     - 15.0%
+     - 15.0%
+   * - met1
+     - 20.8%
+     - 20.9%
+   * - met2
+     - 10.4%
+     - 10.4%
+   * - met3
+     - 7.7%
+     - 7.7%
+   * - met4
+     - 9.7%
+     - 9.7%
+   * - met5
+     - 11.7%
+     - 11.7%
+
+Every own check of both levels passed, as in the run below: starting
+utilization (45.05%), reset simulation on the RTL and both routed netlists,
+scan ports in func, scan shift through all eight chains, clock report,
+hold-buffer share (0.08% and 0.04%), banned cells, the ECO record and the
+view checks. The open item of the ECO level is the ``logic`` item of
+``frozen`` with its 'tool:' reason.
+
+``signoff run --release`` was run with the configurations of ``9ce37f6`` on
+the stage-by-stage databases of run 8 and of the ECO on it, whose md5 sums
+equal the clean run's (``-j 8`` and ``-j 7`` side by side, 18 min 15 s and
+18 min 45 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL hough_finder_eco (not signed off): 31 passed; failed: frozen; not applicable: levels, faults
+
+Magic's full rules (``[decks] magic``), the other option of the drc check,
+were tried in the same way on the ECO level (``--only drc -j 8``). The
+KLayout items passed, and Magic was stopped after 1 h 58 min while it was
+still reading the flattened layout, so the run ended with:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 7070 s
+           error run: magic exited with -15: Reading "flat_layout".; see .../drc/magic_drc.log
+
+Magic's rules are not in the configuration, since a run of them would add
+hours to every sign-off of either level; the block has not been checked
+against them.
+
 Commit ``699aa99``
 ------------------
 

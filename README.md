@@ -10,7 +10,7 @@ The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 8 of *Closur
 
 Two levels are judged by the `signoff` command. The frozen block `hough_finder` is built on the kit as installed. The ECO level `hough_finder_eco` is that block after the foundry's late kit update (no delay cell, no drive-16 buffer or inverter, 10% more wire capacitance on met1 to met4), applied by `make eco`.
 
-The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `699aa99` (empty build folder and home folder, 2 h 25 min, exit status 0). It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). Its frozen and ECO databases have the same md5 sums as those of run 8 of *Closure of the frozen block* and of the stage-by-stage ECO on the run 8 block (*Kit update by ECO*), and the figures are theirs. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
+The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `9ce37f6` (empty build folder and home folder, 2 h 27 min, exit status 0). It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). Its frozen and ECO databases have the same md5 sums as those of run 8 of *Closure of the frozen block* and of the stage-by-stage ECO on the run 8 block (*Kit update by ECO*), and the figures are theirs. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
 
 | target | limit | frozen block | ECO block | source |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 | hold buffers | under 8% of cell area | 0.08% | 0.04% | `make hold-share` |
 | static IR drop | 2% per rail | 0.28% | 0.28% | sign-off ir |
 | antennas | clean | clean | clean | sign-off antenna |
-| DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
+| DRC (with the kit's density deck), LVS, routing | clean | clean; metal 7.7% to 20.8% of the die | clean; 7.7% to 20.9% | sign-off drc, lvs, routing |
 | hand-off views | equal to a fresh build, and matching the layout | not applicable | pass | sign-off rebuilt, `make check-views` |
 | four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | pass | `make reset-sim` |
 | scan ports in func | `scan_in` captured by no register | pass on the synthesized and routed netlists | pass | `make scan-func-paths` |
@@ -43,15 +43,17 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 
 ## State
 
-Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `699aa99` gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean run of `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which have the same md5 sums as the clean run's, after `--record` had written `runs/signoff.csv` from them).
+Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `9ce37f6` gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `699aa99` and `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which have the same md5 sums as the clean run's, after `--record` had written `runs/signoff.csv` from them, and again with the density deck from commit `9ce37f6`: `SIGNOFF PASS hough_finder: 30 passed`).
 
-The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d on the frozen and ECO databases of run 8, three times with `--only frozen` (the last from commit `e6b6a9f`) and twice as the whole level, from commits `dfad58b` and `3334110` (31 items passed, `frozen` open), it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check, so release 1.0 cannot be declared while the item stays open.
+The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d on the frozen and ECO databases of run 8, three times with `--only frozen` (the last from commit `e6b6a9f`) and twice as the whole level, from commits `dfad58b` and `3334110` (31 items passed, `frozen` open), it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check (last run from commit `9ce37f6`, with the density deck: 31 passed, `frozen` failed), so release 1.0 cannot be declared while the item stays open.
 
-Added since the clean run of `99ef595`, and built and checked by the one of `699aa99`: the hand-off LEF now carries the antenna figures of each signal pin (the gate area behind an input, the driver diffusion behind an output, and the port net's own metal and cut areas on each layer), and `make check-views` compares them with the routed block and shows in a scratch top that the chip's antenna check finds the gate behind every input (*Kit update by ECO*, Antenna figures of the LEF). The installed checker ignores the partial figures, and the block's own wire takes up to 45.2% of an input's side-area ratio (`reg_clk`), so the integration notes ask the chip for a 50% ratio margin on nets into the block. The block itself is unchanged.
+Added since the clean run of `99ef595`, and built and checked by those of `699aa99` and `9ce37f6`: the hand-off LEF now carries the antenna figures of each signal pin (the gate area behind an input, the driver diffusion behind an output, and the port net's own metal and cut areas on each layer), and `make check-views` compares them with the routed block and shows in a scratch top that the chip's antenna check finds the gate behind every input (*Kit update by ECO*, Antenna figures of the LEF). The installed checker ignores the partial figures, and the block's own wire takes up to 45.2% of an input's side-area ratio (`reg_clk`), so the integration notes ask the chip for a 50% ratio margin on nets into the block. The block itself is unchanged.
 
 Closed by the last flow change (commit `8f0d0d1`): the frozen flow's post-route repair stage now holds the clock trunk and spine nets FIXED around each detailed route and gives the nets that its repair makes Steiner estimates, as the ECO stage already did. On run 7 its router had rewritten two trunk and spine nets largely on met1, and its repair had sized new buffers without wire estimates, which took three rounds. Run 8 keeps the routing stage's trunk and needs one round: trunk 0.512 ns/mm against 0.573, insertion delay 2.962 ns against 3.167, skew 0.334 ns against 0.438, and hold at ff +0.097 ns against +0.090. The ECO on the run 8 block closes as before, and the hand-off Liberty views were rebuilt from it (arcs moved by about 1 ps). The worst-path excerpts are now written by `scripts/worst_paths.py` from sign-off's reports.
 
 Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw survives with its argument in the record. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
+
+Added by commit `9ce37f6`: the sign-off of both levels runs the kit's density deck, which bounds each metal's share of the die from above (60%); both levels pass it, and the GDS holds no metal fill (*Sign-off from a clean checkout*). Not run: Magic's full DRC rules, the other option of sign-off's drc check. A drc-only trial of them on the ECO level was stopped after 1 h 58 min with Magic still reading the flattened layout, so they are left out of the configuration and the block has not been checked against them; the kit's KLayout deck is the DRC of record.
 
 RTL freeze is declared at commit `ef7c424`. The changes since then are in the testbench, the SRAM model and the flow.
 
