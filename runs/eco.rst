@@ -599,7 +599,10 @@ run 8), passed 31 checks and gave the same line for ``frozen``, with the
 other four items passed. A fifth run, of the whole level with the same
 signoff 1.6d from commit ``3334110`` (``-j 8``, 16 min 34 s; the same
 databases, updated kit and views), again passed 31 checks and gave the same
-5,309 registers, with the other four items passed. ``make eco-record`` stands in
+5,309 registers, with the other four items passed. A sixth run, of the
+whole level with the same signoff 1.6d from commit ``a29405d`` (``-j 8``,
+18 min 24 s; the same databases, updated kit and views), passed 31 checks
+and gave the same 5,309 registers. ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
 cells, and fails unless every added or removed cell is a buffer or a diode
 and every resized cell keeps its output function. It passed on the ECO database and failed, as it
