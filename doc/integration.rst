@@ -26,7 +26,8 @@ with a fresh build. The views are used unchanged.
    * - File
      - Contents
    * - ``hough_finder.gds``
-     - the layout, with the SRAM and cell layouts merged in
+     - the layout, with the SRAM layouts and the flow platform's copy of
+       the cell layouts merged in
    * - ``hough_finder.lef``
      - abstract with pins and their antenna figures, supply pins and
        obstructions
@@ -327,6 +328,17 @@ density deck, which bounds each layer's share of the whole die from above
 that the chip adds for a minimum density in windows goes into the merged
 GDS, since the LEF obstructs met1 to met4 over the whole outline, and must
 keep the layers' spacing to the block's shapes.
+
+The cell layouts in the GDS are the flow platform's copy of the
+sky130_fd_sc_hd GDS, under the kit's cell names. That copy differs from the
+kit's reference GDS in six cells, and the block uses one of them:
+``and2_0`` (8 instances), whose npc shape differs. Streamed with the kit's
+reference layouts instead, the block breaks npc.2 once, at (533.68, 749.49)
+in block coordinates, where an ``and2_0`` abuts a ``buf_1``; with the
+platform's copy it passes the kit's deck. A chip whose GDS merge takes one
+layout per cell name must therefore use the platform's copy for these
+cells, or check the block again with the layouts it uses (*Cell layouts in
+the GDS*).
 
 Figures and estimates
 =====================

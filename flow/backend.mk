@@ -54,6 +54,9 @@ $(BACKEND)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(KIT)/$(SRAM).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(BACKEND)
 
+# the cells' layouts are the flow platform's copy (GDS_FILES): with the
+# kit's reference GDS, and2_0 breaks npc.2 once beside a buf_1 (the record
+# Cell layouts in the GDS)
 $(BACKEND)/6_final.gds: $(BACKEND)/6_final.def $(BACKEND)/klayout.lyt flow/gds_pins.py
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BACKEND)/6_final.def \
 	  -rd in_files="$(GDS_FILES) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(BACKEND)/6_1_merged.gds \

@@ -51,6 +51,9 @@ $(ECO)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(KIT)/$(SRAM).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(ECO)
 
+# the cells' layouts are the flow platform's copy (GDS_FILES): with the
+# kit's reference GDS, and2_0 breaks npc.2 once beside a buf_1 (the record
+# Cell layouts in the GDS)
 $(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO)/klayout.lyt flow/gds_pins.py
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO)/6_final.def \
 	  -rd in_files="$(GDS_FILES) $(SRAM_VIEWS)/gds/$(SRAM).gds" -rd seal_file="" -rd out_file=$(ECO)/6_1_merged.gds \

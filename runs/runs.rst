@@ -250,3 +250,13 @@ are estimates.
      - 0, 0 antenna nets
      - 472,438 / 470,391
      - *Sign-off from a clean checkout*
+   * - trial: both levels streamed with the kit's reference cell GDS
+     - ``e2b5083``
+     - GDS of both levels from run 8's DEFs, whole sign-off of each
+     - +1.447 / +1.161 (sign-off)
+     - 0.000
+     - +0.097 / +0.076 (ff)
+     - 0
+     - 1 (npc.2 at an ``and2_0``) on each level; the platform's copy is kept
+     - 472,438 / 470,391
+     - *Cell layouts in the GDS*

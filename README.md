@@ -55,6 +55,8 @@ Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt,
 
 Added by commit `9ce37f6`: the sign-off of both levels runs the kit's density deck, which bounds each metal's share of the die from above (60%); both levels pass it, and the GDS holds no metal fill (*Sign-off from a clean checkout*). Not run: Magic's full DRC rules, the other option of sign-off's drc check. A drc-only trial of them on the ECO level was stopped after 1 h 58 min with Magic still reading the flattened layout, so they are left out of the configuration and the block has not been checked against them; the kit's KLayout deck is the DRC of record.
 
+Decided by a trial on commit `e2b5083` (*Cell layouts in the GDS*): the GDS of both levels keeps the flow platform's copy of the cell layouts. Streamed with the kit's reference cell GDS, both levels passed LVS and broke npc.2 once, where an `and2_0`, whose npc shape differs between the two copies, abuts a `buf_1`. The integration notes say which layouts the chip must merge.
+
 RTL freeze is declared at commit `ef7c424`. The changes since then are in the testbench, the SRAM model and the flow.
 
 ## Use
