@@ -100,9 +100,18 @@ still reading the flattened layout, so the run ended with:
    ERROR drc          2 of 3 items passed, 7070 s
            error run: magic exited with -15: Reading "flat_layout".; see .../drc/magic_drc.log
 
+A second trial from commit ``99a3eac`` ran the same drc-only check on the
+run 8 ECO block with one thread and a patience of 12 in the scratch copy.
+Sign-off hands Magic a flattened GDS of 927,828,470 bytes. Read off the
+file position of Magic's open GDS, Magic had read 694 MB of it 29 min after
+it started, 697 MB after 34 min and 701 MB after 44 min: about 0.4 MB a
+minute at the end, so reading the remaining 227 MB alone would have taken
+about nine hours more, before any rule was checked. The run was stopped
+there, at 1 h 4 min in all.
+
 Magic's rules are not in the configuration, since a run of them would add
-hours to every sign-off of either level; the block has not been checked
-against them.
+many hours to every sign-off of either level; the block has not been
+checked against them.
 
 Commit ``699aa99``
 ------------------

@@ -53,7 +53,7 @@ Closed by the last flow change (commit `8f0d0d1`): the frozen flow's post-route 
 
 Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw survives with its argument in the record. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
 
-Added by commit `9ce37f6`: the sign-off of both levels runs the kit's density deck, which bounds each metal's share of the die from above (60%); both levels pass it, and the GDS holds no metal fill (*Sign-off from a clean checkout*). Not run: Magic's full DRC rules, the other option of sign-off's drc check. A drc-only trial of them on the ECO level was stopped after 1 h 58 min with Magic still reading the flattened layout, so they are left out of the configuration and the block has not been checked against them; the kit's KLayout deck is the DRC of record.
+Added by commit `9ce37f6`: the sign-off of both levels runs the kit's density deck, which bounds each metal's share of the die from above (60%); both levels pass it, and the GDS holds no metal fill (*Sign-off from a clean checkout*). Not run: Magic's full DRC rules, the other option of sign-off's drc check. Two drc-only trials of them on the ECO level were stopped with Magic still reading the flattened layout: after 1 h 58 min, and from commit `99a3eac` after 44 min of Magic, when it had read 701 MB of the 928 MB file and was reading 0.4 MB a minute (about nine more hours to read it). They are left out of the configuration and the block has not been checked against them; the kit's KLayout deck is the DRC of record.
 
 Decided by a trial on commit `e2b5083` (*Cell layouts in the GDS*): the GDS of both levels keeps the flow platform's copy of the cell layouts. Streamed with the kit's reference cell GDS, both levels passed LVS and broke npc.2 once, where an `and2_0`, whose npc shape differs between the two copies, abuts a `buf_1`. The integration notes say which layouts the chip must merge.
 
