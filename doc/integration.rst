@@ -352,8 +352,9 @@ The figures in these notes come from ``make handoff`` and ``make
 check-views`` on the post-ECO block of run 8 (the ECO stage on the frozen
 block of commit ``8f0d0d1``), built stage by stage, and from the sign-off
 of that block. The ``make signoff`` of clean checkouts of commits
-``699aa99`` and ``9ce37f6`` rebuilt the same block and views with the same
-figures, and the density figures come from the sign-off of the latter.
+``699aa99``, ``9ce37f6`` and ``a524a6f`` rebuilt the same block and views
+with the same figures, and the density figures come from the sign-off of
+``9ce37f6``.
 
 .. list-table::
    :header-rows: 1

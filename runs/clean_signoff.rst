@@ -1,6 +1,52 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``a524a6f``
+------------------
+
+Since ``9ce37f6`` the commits changed records, documents and comments, and
+added ``scripts/cell_gds_diff.py``, which the flow does not run (*Cell
+layouts in the GDS*). ``make signoff NUM_CORES=8`` was run on a fresh clone
+of ``a524a6f`` with an empty build folder and an empty home folder. It ended
+with exit status 0 after 2 h 33 min, with a peak memory of 9.4 GB. The final
+frozen and ECO databases have the same md5 sums as those of run 8 and of the
+ECO on it, ``rebuilt`` passed 3 of 3, and every figure equals that of the
+run below. Figures resting on the SRAM's typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 8 min
+   * - frozen level's verdict
+     - 1 h 25 min
+   * - ECO database and GDS
+     - 1 h 56 min
+   * - ECO level's verdict
+     - 2 h 18 min
+   * - ECO level's own checks and view checks
+     - 2 h 33 min
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1011 s
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1025 s
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+   banned_cells: 0 instances of 22 banned masters in 338845 cells
+   eco_record: PASS
+   check-views: PASS
+
+Every own check of both levels passed: starting utilization (45.05%), reset
+simulation on the RTL and both routed netlists, scan ports in func on the
+synthesized and both routed netlists, scan shift through all eight chains,
+clock report (``clk`` at ss: insertion 2.962 ns, skew 0.334 ns,
+trunk 0.512 ns/mm on the frozen block), hold-buffer share, banned cells, the
+ECO record and the view checks. The open item of the ECO level is the
+``logic`` item of ``frozen`` with its 'tool:' reason.
+
 Commit ``9ce37f6``
 ------------------
 

@@ -260,3 +260,13 @@ are estimates.
      - 1 (npc.2 at an ``and2_0``) on each level; the platform's copy is kept
      - 472,438 / 470,391
      - *Cell layouts in the GDS*
+   * - sign-off from a clean checkout, both levels
+     - ``a524a6f``
+     - GDS of both levels, whole sign-off, hand-off views and own checks
+     - +1.447 / +1.161 (sign-off)
+     - 0.000
+     - +0.097 / +0.076 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,438 / 470,391
+     - *Sign-off from a clean checkout*
