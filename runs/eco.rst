@@ -587,22 +587,51 @@ of the configuration in which the three corners take the installed Liberty,
 on the same two databases, the check passes all five items (ports, pins,
 pin order, outline and logic). This is a limit of the check for an ECO that
 removes cells from the library, and it stands as a pending row with a
-'tool:' reason. The item was run again with signoff 1.6d
-(``--only frozen -j 4``, 70 s) from commit ``e9da7e9`` on the frozen and ECO
-databases of run 8, and it reported the same 5,309 registers and passed the
-other four items. A third run, with the same signoff 1.6d from commit
-``e6b6a9f`` on the same databases (``--only frozen -j 4``, 76 s), gave the
-same line and the same four passed items. A fourth run, of the whole level
-with the same signoff 1.6d from commit ``dfad58b`` (``-j 8``, 16 min; the
-run 8 frozen and ECO databases, the updated kit and the hand-off views of
-run 8), passed 31 checks and gave the same line for ``frozen``, with the
-other four items passed. A fifth run, of the whole level with the same
-signoff 1.6d from commit ``3334110`` (``-j 8``, 16 min 34 s; the same
-databases, updated kit and views), again passed 31 checks and gave the same
-5,309 registers, with the other four items passed. A sixth run, of the
-whole level with the same signoff 1.6d from commit ``a29405d`` (``-j 8``,
-18 min 24 s; the same databases, updated kit and views), passed 31 checks
-and gave the same 5,309 registers. ``make eco-record`` stands in
+'tool:' reason. The item has been run again with signoff 1.6d on the
+frozen and ECO databases of run 8 (with, for the whole level, the updated
+kit and hand-off views of run 8), and each run gave the same line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - scope
+     - threads
+     - wall time
+     - result
+   * - ``e9da7e9``
+     - ``--only frozen``
+     - 4
+     - 70 s
+     - 5,309 registers; the other four items passed
+   * - ``e6b6a9f``
+     - ``--only frozen``
+     - 4
+     - 76 s
+     - the same
+   * - ``dfad58b``
+     - whole level
+     - 8
+     - 16 min
+     - 31 checks passed; ``frozen`` open on the same 5,309 registers
+   * - ``3334110``
+     - whole level
+     - 8
+     - 16 min 34 s
+     - the same
+   * - ``a29405d``
+     - whole level
+     - 8
+     - 18 min 24 s
+     - the same
+   * - ``495f9eb``
+     - whole level
+     - 8
+     - 19 min 17 s (peak 9.4 GB)
+     - the same: ``SIGNOFF OPEN hough_finder_eco (not signed off): 31
+       passed; open: frozen; not applicable: levels, faults``
+
+``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
 cells, and fails unless every added or removed cell is a buffer or a diode
 and every resized cell keeps its output function. It passed on the ECO database and failed, as it
