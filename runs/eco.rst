@@ -587,9 +587,10 @@ of the configuration in which the three corners take the installed Liberty,
 on the same two databases, the check passes all five items (ports, pins,
 pin order, outline and logic). This is a limit of the check for an ECO that
 removes cells from the library, and it stands as a pending row with a
-'tool:' reason. The item has been run again with signoff 1.6d on the
-frozen and ECO databases of run 8 (with, for the whole level, the updated
-kit and hand-off views of run 8), and each run gave the same line:
+'tool:' reason. The item has been run again with signoff 1.6d, first on
+the stage-by-stage frozen and ECO databases of run 7 and then on those of
+run 8 (with, for the whole level, the updated kit and hand-off views of the
+same run), and each run gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +600,11 @@ kit and hand-off views of run 8), and each run gave the same line:
      - threads
      - wall time
      - result
+   * - ``6b5b264`` (run 7's databases)
+     - ``--only frozen``
+     - not kept
+     - not kept
+     - 5,309 registers
    * - ``e9da7e9``
      - ``--only frozen``
      - 4
