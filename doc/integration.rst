@@ -352,8 +352,8 @@ The figures in these notes come from ``make handoff`` and ``make
 check-views`` on the post-ECO block of run 8 (the ECO stage on the frozen
 block of commit ``8f0d0d1``), built stage by stage, and from the sign-off
 of that block. The ``make signoff`` of clean checkouts of commits
-``699aa99``, ``9ce37f6`` and ``a524a6f`` rebuilt the same block and views
-with the same figures, and the density figures come from the sign-off of
+``699aa99``, ``9ce37f6`` and ``a524a6f``, and that of ``e57a885`` on a
+replaced machine, rebuilt the same block and views with the same figures, and the density figures come from the sign-off of
 ``9ce37f6``.
 
 .. list-table::

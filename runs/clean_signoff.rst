@@ -1,6 +1,85 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``e57a885`` on a replaced machine
+----------------------------------------
+
+The machine was replaced between sessions, and nothing of the earlier build
+folder, home folder or databases was left. Since ``a524a6f`` the commits
+changed only records and the README. ``make signoff NUM_CORES=8`` was run
+on a fresh clone of ``e57a885`` with an empty build folder and an empty home
+folder, with the same versions of the tools (OpenROAD 26Q2, Yosys 0.69,
+signoff 1.6d). It ended with exit status 0 after 2 h 31 min, with a peak
+memory of 9.4 GB. ``rebuilt`` passed 3 of 3, so the kept hand-off LEF and
+both Liberty files equal the ones built on this machine. All 16 figures of
+the frozen level and all 17 of the ECO level in ``runs/signoff.csv`` equal
+the run's own (within the rounding of the CSV), and the clock report, the
+hold-buffer share and the ECO record print the same figures as before.
+The md5 sums of the run's databases and GDS, for comparison by later runs:
+
+.. code-block:: text
+
+   c45f6dd15665f10635a9fe7de04195a2  build/flow/6_final.odb
+   d11198e7ae1940a5c9ad67becc46a4a1  build/flow/6_final.gds
+   9a25f1f26f8b9ceae154909023585677  build/eco/6_final.odb
+   65cc684698ba0c19f1fe7a336232091f  build/eco/6_final.gds
+
+The sums of the earlier runs were compared between runs on one machine and
+not kept, so these cannot be set against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 4 min
+   * - frozen level's verdict
+     - 1 h 22 min
+   * - ECO database and GDS
+     - 1 h 54 min
+   * - ECO level's verdict (its sign-off took 18 min 25 s)
+     - 2 h 17 min
+   * - ECO level's own checks and view checks
+     - 2 h 31 min
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1033 s
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   OPEN  frozen       4 of 5 items passed, 239 s
+   PASS  drc          3 of 3 items passed, 1104 s
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+   banned_cells: 0 instances of 22 banned masters in 338845 cells
+   eco_record: PASS
+   check-views: PASS
+
+Every own check of both levels passed: starting utilization (45.05%), reset
+simulation on the RTL and both routed netlists, scan ports in func on the
+synthesized and both routed netlists, scan shift through all eight chains
+(lengths 708, 708, 709, 708, 709, 708, 709 and 80, no mismatch), clock
+report (``clk`` at ss: insertion 2.962 ns, skew 0.334 ns, trunk 0.512 ns/mm
+on the frozen block), hold-buffer share (0.08% and 0.04%), banned cells, the
+ECO record (38 cells added, 306 resized, none removed or moved, 911 nets
+rerouted) and the view checks. ``lock`` is not applicable in a clone outside
+the project's folder, which has no locked limits beside it to compare. The
+open item of the ECO level is again the ``logic`` item of ``frozen``, on the
+same 5,309 registers, with its 'tool:' reason.
+
+``signoff run --release -j 7`` was then run on both levels side by side, from
+the project's folder with its build folder pointing at the clean run's
+results. A first try of the pair failed ``macros`` on both levels, since the
+run-time copy of the SRAM LEF (``build/kit``) had not been pointed at; with
+it, the frozen level passed its release bars in 18 min 59 s, and the ECO
+level failed only the ``frozen`` item in 20 min 4 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  frozen       4 of 5 items passed, 234 s
+   SIGNOFF FAIL hough_finder_eco (not signed off): 31 passed; failed: frozen; not applicable: levels, faults
+
 Commit ``a524a6f``
 ------------------
 

@@ -590,7 +590,8 @@ removes cells from the library, and it stands as a pending row with a
 'tool:' reason. The item has been run again with signoff 1.6d, first on
 the stage-by-stage frozen and ECO databases of run 7 and then on those of
 run 8 (with, for the whole level, the updated kit and hand-off views of the
-same run), and each run gave the same line:
+same run), and last as part of a ``make signoff`` that rebuilt both levels
+from a clean checkout on a replaced machine. Each run gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +637,19 @@ same run), and each run gave the same line:
      - 19 min 17 s (peak 9.4 GB)
      - the same: ``SIGNOFF OPEN hough_finder_eco (not signed off): 31
        passed; open: frozen; not applicable: levels, faults``
+   * - ``e57a885`` (on a replaced machine)
+     - whole level, in ``make signoff`` from a clean checkout
+     - 8
+     - 18 min 25 s
+     - the same 5,309 registers: ``SIGNOFF OPEN hough_finder_eco (not
+       signed off): 30 passed; open: frozen; not applicable: lock, levels,
+       faults`` (``lock`` has no locked limits to compare in the clone)
+   * - ``e57a885`` (on a replaced machine)
+     - ``--release`` on the databases of that clean run
+     - 7
+     - 20 min 4 s
+     - the same: ``SIGNOFF FAIL hough_finder_eco (not signed off): 31
+       passed; failed: frozen; not applicable: levels, faults``
 
 ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned

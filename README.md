@@ -10,7 +10,7 @@ The picture shows the routed frozen block at `EVENT_TIMES = 4` (run 8 of *Closur
 
 Two levels are judged by the `signoff` command. The frozen block `hough_finder` is built on the kit as installed. The ECO level `hough_finder_eco` is that block after the foundry's late kit update (no delay cell, no drive-16 buffer or inverter, 10% more wire capacitance on met1 to met4), applied by `make eco`.
 
-The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `a524a6f` (empty build folder and home folder, 2 h 33 min, exit status 0), and equal those of the same run on `9ce37f6`. It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). Its frozen and ECO databases have the same md5 sums as those of run 8 of *Closure of the frozen block* and of the stage-by-stage ECO on the run 8 block (*Kit update by ECO*), and the figures are theirs. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
+The figures of both levels come from one `make signoff NUM_CORES=8` on a clean checkout of commit `e57a885` on a replaced machine (empty build folder and home folder, no earlier build left, 2 h 31 min, exit status 0), and equal those of the same run on `a524a6f` and `9ce37f6` on the machine before. It rebuilt the frozen block from the RTL of commit `ef7c424` to GDS and gave `SIGNOFF PASS hough_finder`, then wrote the updated kit, ran the ECO on the rebuilt block, built the hand-off views and gave `SIGNOFF OPEN hough_finder_eco`, with every own script of both levels passing (*Sign-off from a clean checkout*). The databases of the `a524a6f` run had the same md5 sums as those of run 8 of *Closure of the frozen block* and of the stage-by-stage ECO on the run 8 block (*Kit update by ECO*); the `e57a885` run gave every figure of `runs/signoff.csv` again and rebuilt hand-off views equal to the committed ones, and its md5 sums are kept in *Sign-off from a clean checkout* for later runs. Setup is timed at ss, 1.60 V, 100 C and hold at ss and ff, with 5% OCV and the specification's uncertainties. Timing through the SRAMs carries a 10% derate on their typical-only view, and every figure that rests on that view is an estimate.
 
 | target | limit | frozen block | ECO block | source |
 |---|---|---|---|---|
@@ -43,9 +43,9 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 
 ## State
 
-Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `a524a6f` gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `9ce37f6`, `699aa99` and `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which have the same md5 sums as the clean run's, after `--record` had written `runs/signoff.csv` from them, and again with the density deck from commit `9ce37f6`: `SIGNOFF PASS hough_finder: 30 passed`).
+Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `e57a885` on a replaced machine gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `a524a6f`, `9ce37f6`, `699aa99` and `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which had the same md5 sums as the clean run of `a524a6f`, after `--record` had written `runs/signoff.csv` from them; again with the density deck from commit `9ce37f6`; and last on the databases of the `e57a885` clean run: `SIGNOFF PASS hough_finder: 30 passed`).
 
-The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d, once with `--only frozen` on the databases of run 7 and then on those of run 8, twice with `--only frozen` (the last from commit `e6b6a9f`) and four times as the whole level, from commits `dfad58b`, `3334110`, `a29405d` and `495f9eb` (31 items passed, `frozen` open; the last in 19 min 17 s at 8 threads), it reports the same 5,309 registers. `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check (last run from commit `9ce37f6`, with the density deck: 31 passed, `frozen` failed), so release 1.0 cannot be declared while the item stays open.
+The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d, once with `--only frozen` on the databases of run 7 and then on those of run 8, twice with `--only frozen` (the last from commit `e6b6a9f`), four times as the whole level, from commits `dfad58b`, `3334110`, `a29405d` and `495f9eb` (31 items passed, `frozen` open), and on a replaced machine within the clean-checkout `make signoff` of `e57a885` and with `--release` on its databases, it reports the same 5,309 registers (runs tabled in *Kit update by ECO*, Frozen logic check). `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check (last run on the databases of the `e57a885` clean run: 31 passed, `frozen` failed), so release 1.0 cannot be declared while the item stays open.
 
 Added since the clean run of `99ef595`, and built and checked by those of `699aa99` and `9ce37f6`: the hand-off LEF now carries the antenna figures of each signal pin (the gate area behind an input, the driver diffusion behind an output, and the port net's own metal and cut areas on each layer), and `make check-views` compares them with the routed block and shows in a scratch top that the chip's antenna check finds the gate behind every input (*Kit update by ECO*, Antenna figures of the LEF). The installed checker ignores the partial figures, and the block's own wire takes up to 45.2% of an input's side-area ratio (`reg_clk`), so the integration notes ask the chip for a 50% ratio margin on nets into the block. The block itself is unchanged.
 
