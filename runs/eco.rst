@@ -590,8 +590,9 @@ removes cells from the library, and it stands as a pending row with a
 'tool:' reason. The item has been run again with signoff 1.6d, first on
 the stage-by-stage frozen and ECO databases of run 7 and then on those of
 run 8 (with, for the whole level, the updated kit and hand-off views of the
-same run), and last as part of a ``make signoff`` that rebuilt both levels
-from a clean checkout on a replaced machine. Each run gave the same line:
+same run), then as part of a ``make signoff`` that rebuilt both levels
+from a clean checkout on a replaced machine, and last on the databases of
+that run. Each run gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +651,16 @@ from a clean checkout on a replaced machine. Each run gave the same line:
      - 20 min 4 s
      - the same: ``SIGNOFF FAIL hough_finder_eco (not signed off): 31
        passed; failed: frozen; not applicable: levels, faults``
+   * - ``b367552`` (the databases of the ``e57a885`` clean run, which
+       ``b367552`` leaves unchanged)
+     - whole level
+     - 8
+     - 18 min 41 s (peak 9.4 GB)
+     - the same 5,309 registers, first ``bank[0].u_vote_bank.access_addr[0]
+       (its cell or an input differs)``: ``SIGNOFF OPEN hough_finder_eco
+       (not signed off): 31 passed; open: frozen; not applicable: levels,
+       faults``; every figure equal to the clean run's (setup +1.1608 ns,
+       hold +0.076061 ns, ``eco_cells_changed=325``)
 
 ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
