@@ -591,8 +591,8 @@ removes cells from the library, and it stands as a pending row with a
 the stage-by-stage frozen and ECO databases of run 7 and then on those of
 run 8 (with, for the whole level, the updated kit and hand-off views of the
 same run), then as part of a ``make signoff`` that rebuilt both levels
-from a clean checkout on a replaced machine, and last on the databases of
-that run. Each run gave the same line:
+from a clean checkout on a replaced machine, and twice more on the
+databases of that run. Each run gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -661,6 +661,12 @@ that run. Each run gave the same line:
        (not signed off): 31 passed; open: frozen; not applicable: levels,
        faults``; every figure equal to the clean run's (setup +1.1608 ns,
        hold +0.076061 ns, ``eco_cells_changed=325``)
+   * - ``4e5a6bc`` (the same databases)
+     - whole level
+     - 8
+     - 20 min 4 s (peak 9.4 GB)
+     - the same 5,309 registers and the same line; every figure equal to
+       the clean run's
 
 ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
