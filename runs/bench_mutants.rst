@@ -108,15 +108,54 @@ first scan and ``103`` at the first empty slot:
    %Error: ... Assertion failed in hough_finder_tb.dut.bank[7].u_vote_bank.ram.sram.command_check: ... clear of word 0 right after the clear of word 255
    %Error: ... Assertion failed in hough_finder_tb.dut.bank[6].u_vote_bank.ram.sram.command_check: ... write to word 136 with an empty mask
 
-``16`` (``column_list`` of the sorter without reset) cannot be seen at any
-port or in the command stream. After a reset the stale list reaches only
-``running``, which ``sort_start`` clears before the first column of the next
-scan, and ``cand_data`` is loaded from ``running`` only at ``column_last`` or
-at a transfer, neither of which can come before that scan. The initial clear
-reports no column. Sign-off's bench rules allow no reach inside ``dut``, so a
-check of the sorter's state after reset cannot stand in the bench; the ports
-and the command stream are all that the bench may read, and neither shows the
-mutant. It stays a survivor with this argument, within the bars.
+``16`` leaves a register of the sorter's ``column_list`` without its reset.
+In the mutated netlist that sign-off builds (``--seed 2`` run of commit
+``4e5a6bc``), the register's reset input is the core logic reset ORed with
+the mutant's select, so while the logic reset is asserted the register goes
+on loading ``column_next`` at each rising edge of ``clk``. An earlier version
+of this record argued that a stale list outlives the reset and reaches
+``running``; read against that netlist it does not, and the mutant changes
+no output while ``scan_mode`` is 0:
+
+- With ``scan_mode`` at 0, ``logic_reset_n`` of the core is the third flop
+  of its reset synchronizer, so each assertion lasts at least one whole
+  ``clk`` cycle and takes in at least one rising edge.
+- While it is asserted, ``pair_list`` is held at zero by its own reset, and
+  ``merge_lists`` of two lists with no valid entry returns zero, so
+  ``column_next`` is zero and the register loads zero at that edge: the
+  value that the reset gives it in the design. Before that edge its old
+  value reaches only ``running`` and, at ``column_last``, ``cand_data``;
+  the reset holds ``running`` and ``column_last`` at zero, so neither takes
+  it in.
+- From then on both versions load ``column_next`` at every edge, from the
+  same state.
+
+Every bench run holds ``scan_mode`` at 0, so no bench run can catch it. With
+``scan_mode`` at 1 the core's resets follow ``rst_n`` and ``scan_mode``
+directly, and a logic-reset pulse that takes in no rising edge clears the
+register only in the design. Sign-off's proof of this mutant stopped at its
+frame limit, undecided, so the mutant stays a survivor:
+
+.. code-block:: text
+
+   No output failed in 7 frames.  Time =     0.00 sec
+   Reached limit on the number of timeframes (8).
+
+That run (``signoff run signoff/hough_finder.toml --only
+lock,design,bench,mutants --seed 2 -j 4``, 151 s for the mutants) caught 29
+of 30 over all modules and 20 of 20 in control logic, with ``16`` the one
+survivor.
+
+A scratch SymbiYosys run (``abc pdr``), which is not kept in the repository,
+agreed with this argument. Its harness held the core reset synchronizer with
+``scan_mode`` at 0 and two copies of the sorter from a start of zeros, one of
+them with any subset of ``column_list``'s bits left without reset; it proved
+``cand_valid``, ``cand_data`` and ``words_done`` equal under every input and
+reset sequence. The same harness failed with ``running`` left without reset
+instead (at step 9), and with ``scan_mode`` free and a clock that may stand
+still between steps it failed at step 13 on a logic-reset pulse between two
+rising edges. The mutant stays a survivor with this argument, within the
+bars.
 
 .. list-table::
    :header-rows: 1
