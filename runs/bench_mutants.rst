@@ -133,8 +133,18 @@ no output while ``scan_mode`` is 0:
 Every bench run holds ``scan_mode`` at 0, so no bench run can catch it. With
 ``scan_mode`` at 1 the core's resets follow ``rst_n`` and ``scan_mode``
 directly, and a logic-reset pulse that takes in no rising edge clears the
-register only in the design. Sign-off's proof of this mutant stopped at its
-frame limit, undecided, so the mutant stays a survivor:
+register only in the design. Read against ``finder_control``, that
+difference still reaches no port while ``scan_en`` is 0. The stale list passes
+only into ``running``, at the first rising edge after the pulse. The same
+reset puts window control in its clear phase, and the banks report columns to
+the peak finders only in a peak scan, which starts with ``sort_start``: that
+empties ``running`` at the end of the scan's first cycle, before the first
+column report can have passed a bank, a peak finder and the sorter's three
+list registers. Until then ``cand_valid`` stays
+low and ``cand_data`` holds. This rests on reading the RTL of
+``finder_control``, ``vote_bank`` and the sorter, not on a run. Sign-off's
+proof of this mutant stopped at its frame limit, undecided, so the mutant
+stays a survivor:
 
 .. code-block:: text
 
@@ -154,8 +164,9 @@ them with any subset of ``column_list``'s bits left without reset; it proved
 reset sequence. The same harness failed with ``running`` left without reset
 instead (at step 9), and with ``scan_mode`` free and a clock that may stand
 still between steps it failed at step 13 on a logic-reset pulse between two
-rising edges. The mutant stays a survivor with this argument, within the
-bars.
+rising edges. Its ``sort_start`` and peak inputs are free, so it does not
+keep the order of scan start and peaks that window control keeps. The mutant
+stays a survivor with this argument, within the bars.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,7 @@ Added since the clean run of `99ef595`, and built and checked by those of `699aa
 
 Closed by the last flow change (commit `8f0d0d1`): the frozen flow's post-route repair stage now holds the clock trunk and spine nets FIXED around each detailed route and gives the nets that its repair makes Steiner estimates, as the ECO stage already did. On run 7 its router had rewritten two trunk and spine nets largely on met1, and its repair had sized new buffers without wire estimates, which took three rounds. Run 8 keeps the routing stage's trunk and needs one round: trunk 0.512 ns/mm against 0.573, insertion delay 2.962 ns against 3.167, skew 0.334 ns against 0.438, and hold at ff +0.097 ns against +0.090. The ECO on the run 8 block closes as before, and the hand-off Liberty views were rebuilt from it (arcs moved by about 1 ps). The worst-path excerpts are now written by `scripts/worst_paths.py` from sign-off's reports.
 
-Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw (a register of the sorter's column list left without reset) survives: the record argues that it changes no output while `scan_mode` is 0, as every bench run holds it, and sign-off's proof of it stops undecided at its frame limit. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
+Margins left on the frozen block for the kit update: clock-pin slew 26 ps at tt, hold 0.097 ns at ff, trunk 0.088 ns/mm and insertion delay 0.538 ns at ss. Margins left after the ECO: hold 0.076 ns at ff, clock-pin slew 18 ps at tt, trunk 0.096 ns/mm and insertion delay 0.499 ns at ss. Mutant 16 of the seed-2 draw (a register of the sorter's column list left without reset) survives: the record argues that it changes no output while `scan_mode` is 0, as every bench run holds it, and, from reading the window control, none with `scan_mode` at 1 while `scan_en` is 0; sign-off's proof of it stops undecided at its frame limit. The hand-off Liberty views are characterized with the installed cell Liberty; the updated one differs from it only by the 22 banned cells (every other cell and the header are the same at ss, tt and ff, compared by a scratch script), and `make banned-cells` shows that the ECO database uses none of them.
 
 Added by commit `9ce37f6`: the sign-off of both levels runs the kit's density deck, which bounds each metal's share of the die from above (60%); both levels pass it, and the GDS holds no metal fill (*Sign-off from a clean checkout*). Not run: Magic's full DRC rules, the other option of sign-off's drc check. Two drc-only trials of them on the ECO level were stopped with Magic still reading the flattened layout: after 1 h 58 min, and from commit `99a3eac` after 44 min of Magic, when it had read 701 MB of the 928 MB file and was reading 0.4 MB a minute (about nine more hours to read it). They are left out of the configuration and the block has not been checked against them; the kit's KLayout deck is the DRC of record.
 
