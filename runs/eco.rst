@@ -592,7 +592,7 @@ the stage-by-stage frozen and ECO databases of run 7 and then on those of
 run 8 (with, for the whole level, the updated kit and hand-off views of the
 same run), then as part of a ``make signoff`` that rebuilt both levels
 from a clean checkout on a replaced machine, then once with
-``--release`` and twenty-nine times as the whole level on the databases of that
+``--release`` and thirty times as the whole level on the databases of that
 run. Each run gave the same line:
 
 .. list-table::
@@ -830,12 +830,18 @@ run. Each run gave the same line:
      - 19 min 22 s (peak 9.4 GB)
      - the same 5,309 registers and the same line; every figure equal to
        the clean run's
+   * - ``c8768e9`` (the same databases)
+     - whole level
+     - 8
+     - 16 min 36 s (peak 9.4 GB)
+     - the same 5,309 registers and the same line; every figure equal to
+       the clean run's
 
 In these rows, "every figure" leaves out ``rtl_simulation_s``, the bench's
 own wall time, which varies from run to run (3.42 s in the clean run, 2.56 s,
 2.97 s, 2.90 s, 2.49 s, 2.29 s, 2.21 s, 2.80 s, 2.90 s, 2.31 s, 2.11 s,
-2.07 s, 2.73 s, 2.27 s, 2.84 s, 2.85 s, 3.19 s, 3.42 s, 3.29 s, 3.52 s, 3.39 s, 3.90 s, 3.75 s, 3.65 s, 3.26 s, 3.08 s, 3.62 s, 3.22 s and 2.60 s in the
-last twenty-eight).
+2.07 s, 2.73 s, 2.27 s, 2.84 s, 2.85 s, 3.19 s, 3.42 s, 3.29 s, 3.52 s, 3.39 s, 3.90 s, 3.75 s, 3.65 s, 3.26 s, 3.08 s, 3.62 s, 3.22 s, 2.60 s and 2.12 s in the
+last twenty-nine).
 
 ``make eco-record`` stands in
 for it: it reads the installed ss Liberty, which still holds the banned
