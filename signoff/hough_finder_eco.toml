@@ -107,3 +107,12 @@ reason = "bits 20:19 of the candidate word are zero by its format"
 # above; the block carries no metal fill of its own
 [decks]
 density = true
+
+# the block's share of the specification's 2% static drop on each rail;
+# the chip's mesh takes the remaining 1.5% (integration notes, Supply).
+# The included limits file sets the ir check's bar to the specification's
+# 2%, and a configuration cannot set that bar again, so the share is held
+# as a goal on the check's figure
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
