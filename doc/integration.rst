@@ -243,8 +243,8 @@ The block meets these budgets at both corners. Inputs are driven by a
 
 In the shift mode every port has the 22.5 ns budgets and both clocks run at
 50 ns. ``rst_n`` and ``reg_rst_n`` are asynchronous and must reach the block
-within 12.8 ns of the pin change. Bits 19 and 20 of ``cand_data`` are
-constant zero.
+within 12.8 ns of the pin change. Bits 19 and 20 of ``cand_data`` are zero in
+every candidate word.
 
 Supply
 ======
@@ -263,7 +263,9 @@ Resets
 ======
 
 The resets are independent of each other and can be asserted in any order.
-Both clocks must run while a reset is low.
+Both clocks must run while a reset is low. Outside a reset, ``reg_clk`` may
+stop at any time, and ``clk`` while the finder is idle. A register transfer in
+progress completes once both run again.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +276,9 @@ Both clocks must run while a reset is low.
      - After release
    * - ``rst_n``
      - 4 ``clk`` cycles (51.2 ns)
-     - traffic is accepted no earlier than 259 ``clk`` cycles later, and
-       segments only once ``CONTROL.enable`` is written
+     - a request held through the reset is copied at the 260th ``clk`` edge
+       after the first edge that samples the pin high, and applied at the
+       next. Segments are accepted only once ``CONTROL.enable`` is written.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (200 ns)
      - a request is taken from the fourth ``reg_clk`` edge that samples the

@@ -247,7 +247,8 @@ Window rules
 A window is open from acceptance of its start marker until acceptance of its
 end marker. An accepted word is handled by the rule of its kind and the
 window state at its acceptance. A dropped word gives no votes and increments
-exactly one error counter.
+exactly one error counter, at the edge after its acceptance, where it is
+decoded.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +284,9 @@ Candidate output
 A word is transferred at every rising edge of ``clk`` at which ``cand_valid``
 and ``cand_ready`` are both high. While ``cand_valid`` is high and the word has
 not been taken, ``cand_valid`` and ``cand_data`` hold. ``cand_valid`` does not
-wait for ``cand_ready``.
+wait for ``cand_ready``. It stays high from the first word until the fourth is
+transferred, and each following word is offered from the edge at which the one
+before it is transferred.
 
 .. list-table:: Candidate word
    :header-rows: 1
@@ -329,7 +332,10 @@ The host and the block follow a four-phase handshake on ``reg_clk``:
 
 1. With ``reg_ack`` low, the host drives ``reg_write``, ``reg_addr`` and (for a
    write) ``reg_wdata`` and raises ``reg_req``. These must be stable from the
-   edge at which ``reg_req`` is first high until ``reg_ack`` rises.
+   edge at which ``reg_req`` is first high until ``reg_ack`` rises or until
+   ``reg_rst_n`` falls. While ``reg_rst_n`` is low they may change, and a
+   request held high through the reset is copied with their values at the
+   fourth ``reg_clk`` edge that samples ``reg_rst_n`` high.
 2. The block copies them into held registers at the first edge at which it
    sees ``reg_req`` high while ``reg_ack`` is low, no request of its own is
    pending and the acknowledge of the previous transfer has fallen on its
@@ -352,9 +358,9 @@ Counting the ``reg_clk`` edge at which the block copies the request as edge 0,
 ``reg_ack`` rises at edge 3 or edge 4. The request and acknowledge each cross a
 two-flop synchronizer, and the core applies the access 2 ``clk`` cycles after
 it sees the request, whatever the state of the windows. Which of the two edges
-it is depends on the phase between the clocks. The bound holds for a request
-copied after the initial clear has ended and at least 6 ``reg_clk`` cycles
-after the last release of ``reg_rst_n``.
+it is depends on the phase between the clocks. The bound holds for every
+request copied after the initial clear has ended, the first one after a release
+of ``reg_rst_n`` included.
 
 Register map
 ============
@@ -419,9 +425,15 @@ are acknowledged and ignored without being counted.
        ``j`` = 0 to 3
 
 Reads always apply. Writes to ``CONTROL`` and to the counters always apply. A
-write to a table register is applied only when ``STATUS.idle`` is 1 in the
-cycle the write is applied. Otherwise it is acknowledged, not applied, and
-counted in ``REFUSED_WRITES``. Tables have no reset, and their contents are
+write to a table register is applied when ``STATUS.idle`` was 1 before the
+edge at which the write is applied. Otherwise it is acknowledged, not applied,
+and counted in ``REFUSED_WRITES``. ``STATUS.scan`` rises at the edge where the
+scan starts (A+20 in the table of *Hough track finder specification*, Latency)
+and falls at the edge after the transfer of the window's fourth word. At that
+edge ``seg_ready`` may rise again if ``enable`` is 1, and ``idle`` rises if
+``enable`` is 0. With the fourth word transferred at edge T and ``enable`` at
+0, a table write applied at T+1 is refused and counted, and one applied at T+2
+or later is applied. Tables have no reset, and their contents are
 unknown after power-up until written. ``reg_rst_n`` resets no register of the
 map.
 
@@ -524,8 +536,8 @@ map.
    * - 15:0
      - ``count``
      - 0 by ``rst_n``
-     - table writes refused while not idle, saturating at 65535. Any write
-       clears it.
+     - table writes refused while not idle, counted at the edge where the
+       write is applied, saturating at 65535. Any write clears it.
 
 .. list-table:: EVENT_TIME[k] (0x08 + k)
    :header-rows: 1
@@ -621,7 +633,9 @@ Resets
 Each reset is asserted and released through a three-flop synchronizer on its
 clock. Edge 1 is the first rising edge that samples the port low, and a fall
 inside an edge's setup window may be seen one edge later. Both clocks must
-run while a reset is low.
+run while a reset is low. Outside a reset, ``reg_clk`` may stop at any time,
+and ``clk`` while the finder is idle. A register transfer in progress
+completes once both run again.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +654,11 @@ run while a reset is low.
      - 4 ``clk`` cycles
      - 4 ``reg_clk`` cycles (200 ns)
    * - after release
-     - no access acknowledged and ``seg_ready`` low for at least 3 + 256
-       cycles (synchronizer and initial clear), then ``seg_ready`` follows
-       its rule, with ``enable`` = 0
+     - no access acknowledged and ``seg_ready`` low during the synchronizer
+       and the initial clear. A request held through the reset is copied at
+       the 260th ``clk`` edge after the first edge that samples ``rst_n``
+       high, and applied at the next. ``seg_ready`` then follows its rule,
+       with ``enable`` = 0
      - a new request taken from the fourth ``reg_clk`` edge that samples the
        port high
    * - not affected

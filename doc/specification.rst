@@ -163,13 +163,15 @@ Latency
 =======
 
 The latency limit is 300 cycles from acceptance of the window's last segment
-to the transfer of its fourth candidate word. It holds when the end marker is
-offered right after the last segment and ``cand_ready`` stays high. The
-testbench figure ``window_latency_cycles`` is the largest such interval. The
-300 cycles were first budgeted as 8 behind the segment ahead, 10 front-end
-stages, 8 vote slots, 256 scan cycles, 10 for the last column and the sorter,
-4 words and 4 of margin. The worst case of the built pipeline is a last
-segment accepted at edge A right behind a segment taken at A-1:
+(the last segment word accepted before the end marker, whether it votes or is
+dropped) to the transfer of its fourth candidate word. It holds when the end
+marker is offered right after the last segment and ``cand_ready`` stays high.
+The testbench figure ``window_latency_cycles`` is the largest such interval
+from a last segment that votes. The 300 cycles were first budgeted as 8 behind
+the segment ahead, 10 front-end stages, 8 vote slots, 256 scan cycles, 10 for
+the last column and the sorter, 4 words and 4 of margin. The worst case of the
+built pipeline is a last segment accepted at edge A right behind a segment
+taken at A-1:
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +211,16 @@ register until the front end takes it and ``seg_ready`` stays low meanwhile.
 The end marker can be accepted from A+8, after the last segment has been taken,
 and is decoded well before the last vote slot, so it does not delay the scan.
 The workload and latency runs of the testbench measure 288 cycles.
+
+The scan starts at the later of two edges: 13 edges after the front end takes
+its last segment (A+20 in the table), and 2 edges after the end marker's
+acceptance. The first word is offered 264 cycles after the scan starts, and
+with ``cand_ready`` high the fourth is transferred 268 cycles after it. A
+window without segments therefore sends its fourth word 270 cycles after its
+end marker. A dropped word never reaches the front end and is accepted at
+least one edge after the front end's last take. With the end marker offered
+right behind a dropped last segment word, the fourth word is therefore
+transferred at most 280 cycles after that word's acceptance.
 
 Input buffer depth
 ------------------
@@ -325,7 +337,8 @@ segments, end marker, votes, scan and four words, and then refuses new input.
 The finder is idle when ``enable`` is 0, no window is open, every accepted
 window has sent its four words, the input buffer, front end and bank pipeline
 are empty, and the initial clear is done. Table and threshold writes are
-applied only when the finder is idle in the cycle the write is applied. A
+applied only when the finder was idle before the edge at which the write is
+applied (*hough_finder interface*, Register map, gives the edges of idle). A
 write that clears ``enable`` drops ``seg_ready`` at the edge where it is
 applied, unless a window is open. A word accepted at that edge is handled as
 usual, and a start marker accepted there opens a window. While the finder is
@@ -389,9 +402,10 @@ resets the acknowledge level and write strobe of the core half of the register
 handshake. After release the logic leaves reset 3 cycles later, and
 ``finder_control`` then runs one initial clear, a scan of all banks without
 peak reporting (256 cycles). The register port is acknowledged and
-``seg_ready`` may rise only after that. The block accepts traffic no
-earlier than 259 ``clk`` cycles after ``rst_n`` is sampled high. Because
-``enable`` is then 0, segments are accepted only after a write sets it.
+``seg_ready`` may rise only after that. A request held through the reset is
+copied at the 260th ``clk`` edge after the first edge that samples ``rst_n``
+high, and applied at the next. Because ``enable`` is then 0, segments are
+accepted only after a write sets it.
 
 ``reg_rst_n`` resets ``register_port`` on ``reg_clk`` and, through its
 ``clk`` copy, the core half of the handshake. Nothing else is reset by it. The
@@ -481,12 +495,13 @@ at the launch edge. Chain 7 needs no exception, because its budgets fit the
   tester samples ``scan_out`` only in ``shift``, where the same path is timed
   against the 50 ns period.
 
-``scripts/scan_func_paths.py`` proves both points on the synthesized
-and the final netlist. It takes the case values of ``func`` from the mode's
-SDC, propagates them through the Liberty functions of the cells, follows every
-load of ``scan_in`` to a flop and every driver of ``scan_out`` back to one,
-and fails on any flop input that can capture ``scan_in``, on any cell without
-a function, and on a flop of the wrong clock.
+``scripts/scan_func_paths.py`` proves both points on the final netlist, and on
+the synthesized netlist, which has no chains, shows that ``scan_in`` has no
+load and ``scan_out`` is constant. It takes the case values of ``func`` from
+the mode's SDC, propagates them through the Liberty functions of the cells,
+follows every load of ``scan_in`` to a flop and every driver of ``scan_out``
+back to one, and fails on any flop input that can capture ``scan_in``, on any
+cell without a function, and on a flop of the wrong clock.
 
 The testbench also drives ``scan_in`` with a new random value in every
 ``clk`` cycle of every run, with ``scan_mode`` and ``scan_en`` at 0, and checks
@@ -578,7 +593,7 @@ query, so the tree follows ``EVENT_TIMES``. The trunk has three repeaters when
 the number of fork levels is even and four when it is odd, which keeps the
 count of inverting stages from the pin to every leaf even.
 
-Each column has a feed (``clkinv_8``) at the spine, taps (``clkinv_16``) in the
+Each column has a feed (``clkinv_16``) at the spine, taps (``clkinv_16``) in the
 channel and at the mouths of the gaps and strips, and subtaps (``clkinv_8``) of
 at most eight leaves within 120 um. The leaves are ``clkbuf_8`` drivers of at
 most eight registers within 60 um, a ``clkbuf_8`` beside each macro clock pin
