@@ -9,10 +9,13 @@ review of the plan after those fixes. Each fix below is part of the *Hough
 track finder specification* and the *hough_finder interface*, as built.
 Testbench runs are named by their ``+test`` argument.
 
-The status is what has run on commit 30c5e7a, and for the clock and scan rows on the routed block of commit cc712e8. Every one of the 12 testbench
-runs passes sign-off's lock, design and bench checks. On the default draw
-29 of 30 mutants are caught, 20 of 20 in the control logic, and coverage
-reaches 99.6% of lines and 98.3% of branches.
+The status is what ran in the sign-off from a clean checkout of commit 130c730
+(``make signoff``), on the frozen block unless a row names the ECO level, and
+for R4 in the run record that the row names. Every one of the 12 testbench
+runs passes sign-off's bench check on the RTL and its gatesim check on the
+synthesized and final netlists. On the default draw 30 of 30 mutants are
+caught, 20 of 20 in the control logic, and coverage reaches 99.6% of lines and
+98.3% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +62,8 @@ reaches 99.6% of lines and 98.3% of branches.
        and 0.4 ns skew at ss.
      - the clock-tree stage's insertion delay and skew script on the routed
        block
-     - run on commit cc712e8 and met: 2.794 ns insertion and 0.435 ns skew
-       at ss; port registers lie 0.215 ns from the mean arrival
+     - met: 2.962 ns insertion and 0.334 ns skew at ss; port registers lie
+       at most 0.145 ns from the mean arrival
    * - R4
      - By the unit estimates, ``EVENT_TIMES`` = 4 gives about 33,400 cells and
        5 about 40,000, so the rule of the count nearest 37,000 may pick 5. Ten
@@ -96,9 +99,8 @@ reaches 99.6% of lines and 98.3% of branches.
      - With ``scan_mode`` high every internal reset comes from its port
        through a multiplexer after the synchronizer.
      - the scan shift simulation of the final netlist
-     - run on commit cc712e8 with SDF delays at ff: every chain shifts
-       exactly its traced length with no mismatch, so no reset acted while
-       shifting
+     - run with SDF delays at ff on both levels: every chain shifts exactly
+       its traced length with no mismatch, so no reset acted while shifting
    * - R7
      - ``rst_n`` is asserted while the east neighbor takes candidate word 1 of
        4. The asynchronous clear reaches ``cand_valid`` 0.1 ns before the
@@ -166,16 +168,16 @@ reaches 99.6% of lines and 98.3% of branches.
        write side. The kit update bans drive-16 buffers and adds 10% wire
        capacitance, and the plan gave no budget that shows 3.0 ns can be met.
      - high
-     - The trunk is budgeted at no more than 0.6 ns/mm at ss (wide, spaced
-       wires, repeaters below drive 16), to be confirmed with extracted
-       parasitics and the added 10% before the floorplan is fixed. 3.36 mm at
+     - The trunk is budgeted at no more than 0.6 ns/mm at ss. 3.36 mm at
        0.6 ns/mm is 2.0 ns, leaving 1.0 ns for the leaf tree within the plan
-       and 1.5 ns within the 3.5 ns limit.
+       and 1.5 ns within the 3.5 ns limit. The trunk, spine, feeds and taps
+       are ``clkinv_16`` on wide, spaced wires in the frozen block, and the
+       ECO replaces each of them with ``inv_12``.
      - the clock-tree stage's insertion delay and skew script on the routed
        block
-     - run on commit 79d7545 and missed: the routed trunk takes about seven
-       stages over 3.3 mm, and insertion is 3.896 ns at ss; the 10% wire
-       capacitance has not been applied
+     - met: trunk 0.512 ns/mm and insertion 2.962 ns at ss on the frozen
+       block, and 0.504 ns/mm and 3.001 ns on the ECO level, with the
+       updated extraction rules' 10% wire capacitance
    * - S5
      - Idle, defined as disabled with the open work done, did not say whether
        an accepted start marker or a word in the input buffer was open work.

@@ -256,8 +256,9 @@ straps, and met5 carries nothing else over the block. The block's static IR
 analysis took the strap ends on the west and east edges as sources (x 1.00
 and 2452.11 um) and 5 mW per SRAM. Of the specification's 2% drop on each
 rail, the block takes 0.5% and the chip's mesh must deliver the strap ends
-within the remaining 1.5%. The block's own drop was 0.28% in the sign-off of
-the post-ECO block, and this figure rests on the SRAM power estimate.
+within the remaining 1.5%. The sign-off of each level holds the block to that
+share. The block's own drop was 0.28% in the sign-off of the post-ECO block,
+and this figure rests on the SRAM power estimate.
 
 Resets
 ======

@@ -1,6 +1,103 @@
 Sign-off from a clean checkout
 ==============================
 
+Commit ``130c730`` on a replaced machine
+----------------------------------------
+
+The machine was replaced again between sessions, and nothing of the earlier
+build folder, home folder or databases was left. Since ``e57a885`` the
+commits changed records, documents and the README, and commit ``130c730``
+holds both levels to the block's 0.5% share of the static IR-drop limit
+(integration notes, Supply) with a goal on the ``ir`` check's
+``ir_drop_pct`` figure. The included limits file sets the check's own bar to
+the specification's 2%, and signoff 1.6d refuses a second value of it in a
+level configuration:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: signoff/hough_finder.toml: limits.ir_drop_pct is already set, to another value, by an included file
+
+``make signoff NUM_CORES=8`` was run on a fresh clone of ``130c730`` with an
+empty build folder and an empty home folder, with the same versions of the
+tools (OpenROAD 26Q2, Yosys 0.69, signoff 1.6d). It ended with exit status 0
+after 2 h 48 min, with a peak memory of 9.4 GB, and ran beside scratch RTL
+simulations for its first hour. The final databases of both levels have the
+md5 sums of the ``e57a885`` run, and the record check found every figure of
+``runs/signoff.csv`` again (18 of 18 items on the frozen level, 19 of 19 on
+the ECO level). The GDS sums differ from that run's, because each GDS carries
+the time it was written in its library header, so the GDS sums kept below
+cannot be compared between runs.
+
+.. code-block:: text
+
+   c45f6dd15665f10635a9fe7de04195a2  build/flow/6_final.odb
+   07f23d382745a5591332fe454478d973  build/flow/6_final.gds
+   9a25f1f26f8b9ceae154909023585677  build/eco/6_final.odb
+   78812c0d59dbf7231ad542a129f367eb  build/eco/6_final.gds
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished after
+   * - frozen block to GDS
+     - 1 h 7 min
+   * - frozen level's verdict
+     - 1 h 27 min
+   * - ECO database and GDS
+     - 2 h 3 min
+   * - ECO level's verdict (its sign-off took 19 min 36 s)
+     - 2 h 28 min
+   * - ECO level's own checks and view checks
+     - 2 h 48 min
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 470 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS hough_finder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   OPEN  frozen       4 of 5 items passed, 259 s
+   PASS  ir           2 of 2 items passed, 426 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN hough_finder_eco (not signed off): 30 passed; open: frozen; not applicable: lock, levels, faults
+
+The static drop, from the ``ir`` items and the share goal of each level. The
+``ir`` items still print the specification's bar, and the goal the block's
+share. The figures rest on the 5 mW power estimate of each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - share goal
+   * - frozen
+     - 0.279% (5.03 mV, at the bank 2 SRAM)
+     - 0.275% (4.95 mV, at the bank 3 SRAM)
+     - pass, 0.279 at most 0.5
+   * - ECO
+     - 0.280% (5.04 mV, at the bank 2 SRAM)
+     - 0.276% (4.96 mV, at the bank 3 SRAM)
+     - pass, 0.280 at most 0.5
+
+``signoff run signoff/hough_finder.toml --only ir --record`` on the same
+databases, from the project's folder, gave ``ERROR record``, "the checks that
+ran gave no figure": ``--record`` writes no ``ir`` figure, so
+``runs/signoff.csv`` holds none and was left as it was.
+
+Every own check of both levels passed with the figures of the ``e57a885``
+run: starting utilization (45.05%), reset simulation on the RTL and both
+routed netlists, scan ports in func on the synthesized netlist (no load on
+``scan_in``, ``scan_out`` constant 0) and on both routed netlists, scan shift
+through all eight chains, clock report (``clk`` at ss: insertion 2.962 ns,
+skew 0.334 ns, trunk 0.512 ns/mm on the frozen block, 3.001 ns, 0.342 ns and
+0.504 ns/mm on the ECO level), hold-buffer share (0.08% and 0.04%), banned
+cells (0 of 22 masters), the ECO record (38 cells added, 306 resized, none
+removed or moved, 911 nets rerouted) and the view checks. The open item of
+the ECO level is again the ``logic`` item of ``frozen``, on the same 5,309
+registers, with its 'tool:' reason.
+
 Commit ``e57a885`` on a replaced machine
 ----------------------------------------
 

@@ -593,7 +593,8 @@ run 8 (with, for the whole level, the updated kit and hand-off views of the
 same run), then as part of a ``make signoff`` that rebuilt both levels
 from a clean checkout on a replaced machine, then once with
 ``--release`` and thirty times as the whole level on the databases of that
-run. Each run gave the same line:
+run, then within a ``make signoff`` from a clean checkout of ``130c730`` on
+the next replaced machine. Each run gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -836,6 +837,13 @@ run. Each run gave the same line:
      - 16 min 36 s (peak 9.4 GB)
      - the same 5,309 registers and the same line; every figure equal to
        the clean run's
+   * - ``130c730`` (on a replaced machine)
+     - whole level, in ``make signoff`` from a clean checkout
+     - 8
+     - 19 min 36 s
+     - the same 5,309 registers and the line of the ``e57a885`` clean run,
+       on databases with its md5 sums; every figure of
+       ``runs/signoff.csv`` found again
 
 In these rows, "every figure" leaves out ``rtl_simulation_s``, the bench's
 own wall time, which varies from run to run (3.42 s in the clean run, 2.56 s,

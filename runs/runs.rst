@@ -280,3 +280,13 @@ are estimates.
      - 0, 0 antenna nets
      - 472,438 / 470,391
      - *Sign-off from a clean checkout*
+   * - sign-off from a clean checkout, both levels, with the block's IR-drop share as a goal, on a replaced machine
+     - ``130c730``
+     - GDS of both levels, whole sign-off, hand-off views and own checks
+     - +1.447 / +1.161 (sign-off)
+     - 0.000
+     - +0.097 / +0.076 (ff)
+     - 0
+     - 0, 0 antenna nets
+     - 472,438 / 470,391
+     - *Sign-off from a clean checkout*
