@@ -98,6 +98,19 @@ removed or moved, 911 nets rerouted) and the view checks. The open item of
 the ECO level is again the ``logic`` item of ``frozen``, on the same 5,309
 registers, with its 'tool:' reason.
 
+``signoff run --release`` was then run on each level from the project's
+folder, with its build folder pointing at the clean run's results: the
+frozen level with 7 threads beside a local CI run (22 min 48 s), then the
+ECO level with 8 (23 min 50 s). Both took the share goal among their bars
+(0.27928 and 0.27994, at most 0.5). A release accepts no pending row, so the
+ECO level fails its ``frozen`` item as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS hough_finder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  frozen       4 of 5 items passed, 275 s
+   SIGNOFF FAIL hough_finder_eco (not signed off): 31 passed; failed: frozen; not applicable: levels, faults
+
 Commit ``e57a885`` on a replaced machine
 ----------------------------------------
 

@@ -594,7 +594,8 @@ same run), then as part of a ``make signoff`` that rebuilt both levels
 from a clean checkout on a replaced machine, then once with
 ``--release`` and thirty times as the whole level on the databases of that
 run, then within a ``make signoff`` from a clean checkout of ``130c730`` on
-the next replaced machine. Each run gave the same line:
+the next replaced machine and with ``--release`` on its databases. Each run
+gave the same line:
 
 .. list-table::
    :header-rows: 1
@@ -844,6 +845,13 @@ the next replaced machine. Each run gave the same line:
      - the same 5,309 registers and the line of the ``e57a885`` clean run,
        on databases with its md5 sums; every figure of
        ``runs/signoff.csv`` found again
+   * - ``cdbccc8`` (on a replaced machine)
+     - ``--release`` on the databases of the ``130c730`` clean run
+     - 8
+     - 23 min 50 s (peak 9.4 GB)
+     - the same 5,309 registers: ``SIGNOFF FAIL hough_finder_eco (not
+       signed off): 31 passed; failed: frozen; not applicable: levels,
+       faults``
 
 In these rows, "every figure" leaves out ``rtl_simulation_s``, the bench's
 own wall time, which varies from run to run (3.42 s in the clean run, 2.56 s,

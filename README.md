@@ -43,9 +43,9 @@ The figures of both levels come from one `make signoff NUM_CORES=8` on a clean c
 
 ## State
 
-Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `130c730` on a replaced machine gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `e57a885`, `a524a6f`, `9ce37f6`, `699aa99` and `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which had the same md5 sums as the clean run of `a524a6f`, after `--record` had written `runs/signoff.csv` from them; again with the density deck from commit `9ce37f6`; and on the databases of the `e57a885` clean run: `SIGNOFF PASS hough_finder: 30 passed`).
+Release 1.0 is not declared. The frozen level `hough_finder` is signed off: one `make signoff` from a clean checkout of `130c730` on a replaced machine gave `SIGNOFF PASS hough_finder` with every own script passing, as the clean runs of `e57a885`, `a524a6f`, `9ce37f6`, `699aa99` and `99ef595` did on the same block and those of `26233ab` and `6ee3f90` on run 7's block before it, and `signoff run --release` passes on it (run on the stage-by-stage databases of run 8, which had the same md5 sums as the clean run of `a524a6f`, after `--record` had written `runs/signoff.csv` from them; again with the density deck from commit `9ce37f6`; on the databases of the `e57a885` clean run; and last on those of the `130c730` clean run, with the IR-drop share goal: `SIGNOFF PASS hough_finder: 30 passed`).
 
-The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d, once with `--only frozen` on the databases of run 7 and then on those of run 8, twice with `--only frozen` (the last from commit `e6b6a9f`), four times as the whole level, from commits `dfad58b`, `3334110`, `a29405d` and `495f9eb` (31 items passed, `frozen` open), on a replaced machine within the clean-checkout `make signoff` of `e57a885` and with `--release` on its databases, and thirty times more as the whole level on those databases, from commits `b367552` (18 min 41 s), `4e5a6bc` (20 min 4 s), `a1f7fbc` (20 min 4 s), `d9d90e1` (20 min 10 s), `0c3ea02` (18 min 27 s), `e34ce33` (19 min 26 s), `f4be10d` (18 min 39 s), `ae12f59` (20 min 46 s), `679c937` (18 min 53 s), `61aad09` (16 min 48 s), `db20f59` (18 min 0 s), `bc42d5f` (16 min 29 s), `25af6f1` (17 min 12 s), `a8eada2` (16 min 59 s), `dd28e5e` (20 min 6 s), `c9341c7` (20 min 13 s), `d361a57` (22 min 20 s), `fe02ae9` (20 min 45 s), `990f4bc` (22 min 12 s), `51673bd` (22 min 32 s), `727848a` (23 min 48 s), `663dbe7` (24 min 16 s), `2cc3f1f` (23 min 30 s), `d15f309` (24 min 24 s), `29a58f7` (26 min 12 s), `c26e244` (27 min 6 s), `96ad426` (26 min 42 s), `5e92f0f` (19 min 11 s), `c154e15` (19 min 22 s) and `c8768e9` (16 min 36 s), every figure but the bench's wall time equal to the clean run's, and on the next replaced machine within the clean-checkout `make signoff` of `130c730`, it reports the same 5,309 registers (runs tabled in *Kit update by ECO*, Frozen logic check). `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check (last run on the databases of the `e57a885` clean run: 31 passed, `frozen` failed), so release 1.0 cannot be declared while the item stays open.
+The ECO database meets every limit of the specification at every corner in both modes, with no banned instance, and every own script passes on it. Its sign-off is `SIGNOFF OPEN`, with one item open: the `logic` item of the `frozen` check, which stands in `signoff/pending` with a reason that starts with 'tool:'. That check reads the frozen start database with the level's Liberty, and the updated Liberty holds none of the banned cells that the start uses, so it reports 5,309 registers as changed; run with the installed Liberty on the same two databases, it passes. Run again with signoff 1.6d, once with `--only frozen` on the databases of run 7 and then on those of run 8, twice with `--only frozen` (the last from commit `e6b6a9f`), four times as the whole level, from commits `dfad58b`, `3334110`, `a29405d` and `495f9eb` (31 items passed, `frozen` open), on a replaced machine within the clean-checkout `make signoff` of `e57a885` and with `--release` on its databases, and thirty times more as the whole level on those databases, from commits `b367552` (18 min 41 s), `4e5a6bc` (20 min 4 s), `a1f7fbc` (20 min 4 s), `d9d90e1` (20 min 10 s), `0c3ea02` (18 min 27 s), `e34ce33` (19 min 26 s), `f4be10d` (18 min 39 s), `ae12f59` (20 min 46 s), `679c937` (18 min 53 s), `61aad09` (16 min 48 s), `db20f59` (18 min 0 s), `bc42d5f` (16 min 29 s), `25af6f1` (17 min 12 s), `a8eada2` (16 min 59 s), `dd28e5e` (20 min 6 s), `c9341c7` (20 min 13 s), `d361a57` (22 min 20 s), `fe02ae9` (20 min 45 s), `990f4bc` (22 min 12 s), `51673bd` (22 min 32 s), `727848a` (23 min 48 s), `663dbe7` (24 min 16 s), `2cc3f1f` (23 min 30 s), `d15f309` (24 min 24 s), `29a58f7` (26 min 12 s), `c26e244` (27 min 6 s), `96ad426` (26 min 42 s), `5e92f0f` (19 min 11 s), `c154e15` (19 min 22 s) and `c8768e9` (16 min 36 s), every figure but the bench's wall time equal to the clean run's, and on the next replaced machine within the clean-checkout `make signoff` of `130c730` and with `--release` on its databases, it reports the same 5,309 registers (runs tabled in *Kit update by ECO*, Frozen logic check). `make eco-record` stands in for it: every cell that the ECO added, removed or resized keeps its function or is a buffer or diode. The sign-off's equivalence check proves the ECO netlist equal to the synthesized one. `signoff run --release` accepts no open row, and on the ECO database it fails only that check (last run on the databases of the `130c730` clean run: 31 passed, `frozen` failed), so release 1.0 cannot be declared while the item stays open.
 
 Added since the clean run of `99ef595`, and built and checked by those of `699aa99` and `9ce37f6`: the hand-off LEF now carries the antenna figures of each signal pin (the gate area behind an input, the driver diffusion behind an output, and the port net's own metal and cut areas on each layer), and `make check-views` compares them with the routed block and shows in a scratch top that the chip's antenna check finds the gate behind every input (*Kit update by ECO*, Antenna figures of the LEF). The installed checker ignores the partial figures, and the block's own wire takes up to 45.2% of an input's side-area ratio (`reg_clk`), so the integration notes ask the chip for a 50% ratio margin on nets into the block. The block itself is unchanged.
 
@@ -67,7 +67,7 @@ The test command, which CI runs from a clean checkout:
 
     bash .ci/run
 
-It runs `signoff run signoff/hough_finder.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint, macro and supply checks, the structural check of the scan ports on the synthesized netlist, `signoff run --early` on the placed database and the floorplan check, and ends with a line of passed and failed steps. CI took 16 minutes (982 s) on commit `c30d0dd`; a local run of `.ci/run` with an empty home folder on that commit, on the machine before this one, passed 6 of 6 steps.
+It runs `signoff run signoff/hough_finder.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint, macro and supply checks, the structural check of the scan ports on the synthesized netlist, `signoff run --early` on the placed database and the floorplan check, and ends with a line of passed and failed steps. CI took 16 minutes (982 s) on commit `c30d0dd`; a local run of `.ci/run` with an empty home folder on commit `cdbccc8`, on the replaced machine and beside a sign-off run, passed 6 of 6 steps in 23 minutes.
 
 Main targets: `make synth`, `make trial`, `make floorplan`, `make place`, `make cts`, `make route`, `make route-repair`, `make finish`, `make ci-flow`, `make early`, `make check-floorplan`, `make reset-sim`, `make scan-shift`, `make clock-report`, `make hold-share`, `make scan-func-paths`, `make area-readout`, `make sources`, `make kit-update`, `make eco`, `make banned-cells`, `make eco-record`, `make handoff`, `make check-views`, and `make signoff`, which rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each, the hand-off views and the project's own checks (several hours).
 
