@@ -63,7 +63,7 @@ caught, 20 of 20 in the control logic, and coverage reaches 99.6% of lines and
      - the clock-tree stage's insertion delay and skew script on the routed
        block
      - met: 2.962 ns insertion and 0.334 ns skew at ss; port registers lie
-       at most 0.145 ns from the mean arrival
+       at most 0.145 ns from the mean arrival (sign-off's clocks check)
    * - R4
      - By the unit estimates, ``EVENT_TIMES`` = 4 gives about 33,400 cells and
        5 about 40,000, so the rule of the count nearest 37,000 may pick 5. Ten
